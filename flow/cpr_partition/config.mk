@@ -1,0 +1,42 @@
+export DESIGN_NAME = cpr_partition
+export DESIGN_NICKNAME = cpr_partition
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+export MAX_ROUTING_LAYER = M5
+
+# outline
+# Height over width is that of the die plan, two rows of four partitions in
+# the west three quarters of a die twice as wide as tall (73 x 114 um there).
+# The pins and the SRAM only bound it.
+export OUTLINE_UTILIZATION = 64
+export OUTLINE_ASPECT = 1.56
+export CORE_MARGIN = 1.08
+export PINS_SOUTH = {nb_prev_res_i* nb_prev_res_o*} {smp_*} {bc_*} {clk_core rst_core_n} {cfg_*} {res_*} {scan_*} {nb_next_res_o* nb_next_res_i*}
+export PIN_LAYER_VERTICAL = M5
+export PIN_LAYER_HORIZONTAL = M4
+
+# SRAM on the east edge, pins facing west to the logic
+export MACRO_EDGE = east
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export HOLD_BUFFERS_PER_MACRO_INPUT = 5
+
+# power grid: M1 and M2 rails, M5 straps carrying the supply pins
+export PDN_STRAPS = {M5 0.12 0.072 5.4}
+export PDN_PIN_LAYERS = M5
+export PDN_MACRO_CONNECT = M4 M5
+
+# scan
+export SCAN_CHAINS = clk_core 4
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+
+# placement
+export PLACE_DENSITY = 0.70
