@@ -149,7 +149,7 @@ class Lef:
         at += 1
         layers = set()
         while not (tokens[at] == 'END' and tokens[at + 1] == name):
-            if tokens[at] in ('DEFAULT', 'GENERATED'):
+            if tokens[at].upper() in ('DEFAULT', 'GENERATED'):
                 at += 1
                 continue
             words, at = statement(tokens, at)
@@ -243,9 +243,12 @@ def box_of(points):
 
 
 class Def:
-    def __init__(self, path, lef):
+    def __init__(self, path, lef, watch=None):
         self.path = path
         self.lef = lef
+        self.watch_for = watch
+        self.watch = None
+        self.layer_use = {}
         self.dbu = None
         self.die = None
         self.rows = []
@@ -253,6 +256,7 @@ class Def:
         self.pins = {}
         self.blockages = []
         self.nets = {}
+        self.port_nets = {}
         self.shapes = []
         self.vias = {}
         self.read()
@@ -272,7 +276,7 @@ class Def:
             'BLOCKAGES': self.read_blockage, 'SPECIALNETS': self.read_special_net, 'NETS': self.read_net,
         }
         skipped = ('NONDEFAULTRULES', 'REGIONS', 'GROUPS', 'SCANCHAINS', 'PINPROPERTIES', 'FILLS', 'SLOTS',
-                   'STYLES', 'COMPONENTMASKSHIFT')
+                   'STYLES')
         try:
             while at < len(tokens):
                 word = tokens[at]
@@ -300,10 +304,12 @@ class Def:
                         if len(points) != 2:
                             self.fail('DIEAREA is a polygon, and the outline is planned as a rectangle')
                         self.die = box_of(points)
+                        if self.watch_for is not None:
+                            self.watch = self.watch_for(self.die)
                     elif word == 'ROW':
                         self.read_row(words)
                     elif word not in ('VERSION', 'DIVIDERCHAR', 'BUSBITCHARS', 'DESIGN', 'TECHNOLOGY', 'TRACKS',
-                                      'GCELLGRID', 'HISTORY'):
+                                      'GCELLGRID', 'HISTORY', 'COMPONENTMASKSHIFT'):
                         self.fail(f'no rule for the DEF statement {word}')
             else:
                 self.fail('no END DESIGN')
@@ -344,8 +350,6 @@ class Def:
                 layers.update(words[at + 1:at + 4])
             elif word in ('RECT', 'POLYGON'):
                 layers.add(words[at + 1])
-            elif word == 'VIARULE':
-                pass
         self.vias[words[1]] = layers
 
     def via_layers(self, name):
@@ -463,7 +467,9 @@ class Def:
         terms, at = self.connections(words)
         self.nets[name] = terms
         for comp, pin in terms:
-            if comp != 'PIN' and comp in self.components:
+            if comp == 'PIN':
+                self.port_nets[pin] = name
+            elif comp in self.components:
                 self.components[comp]['terms'][pin] = name
             elif comp != 'PIN':
                 self.fail(f'the net {name} reaches {comp}, which is not a component')
@@ -550,15 +556,24 @@ class Def:
             else:
                 if last is None:
                     self.fail(f'the via {word} of the net {net} has no point')
-                for via_layer in self.via_layers(word):
-                    self.add_box(via_layer, (last[0], last[1], last[0], last[1]), special, net)
+                reach = (0, 0)
                 at += 1
                 if at < len(words) and words[at] in ('N', 'S', 'E', 'W', 'FN', 'FS', 'FE', 'FW'):
                     at += 1
+                if at < len(words) and words[at] == 'DO':
+                    count_x, count_y, step_x, step_y = (int(words[at + offset]) for offset in (1, 3, 5, 6))
+                    reach = ((count_x - 1) * step_x, (count_y - 1) * step_y)
+                    at += 7
+                for via_layer in self.via_layers(word):
+                    self.add_box(via_layer, (last[0], last[1], last[0] + reach[0], last[1] + reach[1]), special, net)
         return at
 
     def add_box(self, layer, box, special, net):
-        self.shapes.append((layer, box, special, net))
+        key = (layer, special)
+        if key not in self.layer_use:
+            self.layer_use[key] = net
+        if self.watch is not None and overlaps(box, self.watch):
+            self.shapes.append((layer, box, special, net))
 
 
 class Check:
@@ -571,7 +586,7 @@ class Check:
 
     def done(self):
         failed = sum(1 for _, passed, _ in self.results if not passed)
-        print(f'floorplan check: {len(self.results) - failed} passed, {failed} failed')
+        print(f'floorplan: {len(self.results) - failed} passed, {failed} failed')
         return 1 if failed else 0
 
 
@@ -613,22 +628,21 @@ def check_utilization(design, target, check):
             max(row[2] for row in rows), max(row[3] for row in rows))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0
-    unplaced = []
-    for name, component in design.components.items():
+    for component in design.components.values():
         macro = design.lef.macros[component['master']]
-        if macro.cls.startswith('CORE SPACER'):
-            continue
-        if component['place'] is None:
-            unplaced.append(plain(name))
-            continue
-        used += round(macro.width * design.dbu) * round(macro.height * design.dbu)
-    if unplaced:
-        check.item('placed', False, f'{len(unplaced)} components are not placed, such as {unplaced[0]}')
+        if not macro.cls.startswith('CORE SPACER'):
+            used += round(macro.width * design.dbu) * round(macro.height * design.dbu)
     figure = 100.0 * used / core_area
     limit = target['utilization_pct'] + target['utilization_tolerance_pct']
     check.item('utilization', figure <= limit,
                f'{figure:.2f}% of the core ({core_area / design.dbu ** 2:.1f} um2), '
                f'target {target["utilization_pct"]}%, failing above {limit}%')
+
+
+def check_placed(design, check):
+    unplaced = [plain(name) for name, component in design.components.items() if component['place'] is None]
+    check.item('placed', not unplaced, f'{len(design.components)} components, {len(unplaced)} not placed' +
+               (f', such as {unplaced[0]}' if unplaced else ''))
 
 
 def pin_side(design, box):
@@ -683,18 +697,24 @@ def check_layers(design, target, check):
     rank = design.lef.layer_rank
     top = rank(target['top_layer'])
     signal_top = rank(target['signal_top_layer'])
-    over = [(layer, net) for layer, _, special, net in design.shapes if rank(layer) > (top if special else signal_top)]
+    over = [(layer, net) for (layer, special), net in design.layer_use.items() if rank(layer) > (top if special else signal_top)]
     for name, pin in design.pins.items():
-        over += [(layer, plain(name)) for layer, _ in pin['shapes'] if rank(layer) > signal_top]
+        supply = pin['special'] or pin['use'] in ('POWER', 'GROUND')
+        over += [(layer, name) for layer, _ in pin['shapes'] if rank(layer) > (top if supply else signal_top)]
     check.item('routing_layers', not over,
                f'signal shapes up to {target["signal_top_layer"]}, supply up to {target["top_layer"]}' +
                (f': {len(over)} shapes above, such as {over[0][0]} of {plain(over[0][1])}' if over else ''))
 
 
+def keepout_of(die):
+    width, height = die[2] - die[0], die[3] - die[1]
+    return (die[2] - Fraction(width, 4), die[3] - Fraction(height, 3), die[2], die[3])
+
+
 def check_keepout(design, target, check):
     die = design.die
     width, height = die[2] - die[0], die[3] - die[1]
-    keepout = (die[2] - Fraction(width, 4), die[3] - Fraction(height, 3), die[2], die[3])
+    keepout = keepout_of(die)
     aspect = Fraction(width, height)
     check.item('outline', abs(aspect - 2) <= Fraction(1, 100),
                f'die {width / design.dbu:.3f} x {height / design.dbu:.3f} um, {float(aspect):.3f} wide to tall, planned 2')
@@ -817,7 +837,7 @@ class Netlist:
         return inputs[0] if len(inputs) == 1 and len(outputs) == 1 else None
 
     def source(self, net, through_gates=False):
-        # the port or cell that drives a net, through buffers and inverters; the count of cells passed
+        # the port or cell that drives a net, through buffers and inverters, and the cells passed
         passed = 0
         seen = set()
         while net is not None and net not in seen:
@@ -856,8 +876,11 @@ def check_chains(design, target, check):
             continue
         index = int(match.group(1))
         elements = []
-        net = design.pins[name]['net']
+        net = design.port_nets.get(name)
         head = None
+        if net is None:
+            problems.append(f'{plain(name)} is on no net')
+            continue
         while True:
             kind, pin, _ = netlist.source(net)
             if kind == 'PIN':
@@ -911,7 +934,7 @@ def check_chains(design, target, check):
     enables = []
     for name in scan_flops + [name for name, component in design.components.items()
                               if CLOCK_GATE.match(component['master'])]:
-        kind, pin, inverters = netlist.source(design.components[name]['terms'].get(SCAN_ENABLE_PIN))
+        kind, pin, _ = netlist.source(design.components[name]['terms'].get(SCAN_ENABLE_PIN))
         if kind != 'PIN' or plain(pin) != 'scan_en':
             enables.append(f'{plain(name)} takes its scan enable from {plain(str(pin))}')
     check.item('scan_enable', not enables,
@@ -932,7 +955,7 @@ def main():
         lef = Lef()
         for path in args.lefs:
             lef.read(path)
-        design = Def(args.def_file, lef)
+        design = Def(args.def_file, lef, keepout_of if 'keepout_below' in target else None)
         design.level = args.level
         values = settings(args.config, ['MAX_ROUTING_LAYER', 'CORE_UTILIZATION', 'OUTLINE_UTILIZATION'])
 
@@ -940,6 +963,7 @@ def main():
         check.item('setting_routing_layer', layer == target['signal_top_layer'],
                    f'MAX_ROUTING_LAYER is {layer or "unset"}, planned {target["signal_top_layer"]}')
         check_layers(design, target, check)
+        check_placed(design, check)
 
         keepout = None
         if 'keepout_below' in target:
