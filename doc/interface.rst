@@ -296,6 +296,12 @@ specification's latency table gives them. At the partition ports, input cycle
    * - ``res_i``, ``res_q``, ``res_phase``
      - ``t + 172``
 
+Each neighbor word holds two 16-bit residuals, the lower lane in bits 15:0:
+``nb_prev_res_o`` carries lanes 1 and 0 of the partition, ``nb_next_res_o``
+lanes ``LANES-1`` and ``LANES-2``. A partition's ``nb_next_res_o`` drives the
+next partition's ``nb_prev_res_i``, and its ``nb_prev_res_o`` the previous
+partition's ``nb_next_res_i``.
+
 The partition at index 0 takes ``nb_prev_res_i`` from the last partition of its
 polarization, whose lanes border lane 0 one cycle earlier; the partition at
 index 3 takes ``nb_next_res_i`` from the first partition, one cycle later.

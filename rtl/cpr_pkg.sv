@@ -79,4 +79,14 @@ package cpr_pkg;
   localparam logic [15:0] RECIP4 = 16'd16384;
   localparam logic [15:0] RECIP5 = 16'd13107;
 
+  // partition datapath
+  localparam int LANE_INDEX_W = 4;
+  localparam int DECISION_W = 9;
+  localparam int LAT_SOFT = 3;
+  localparam int LAT_VECTOR = 11;
+
+  // top datapath
+  localparam int QUEUE_ADDR_W = 4;
+  localparam int VERDICT_ADDR_W = 7;
+
 endpackage
