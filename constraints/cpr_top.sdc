@@ -103,9 +103,10 @@ set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports scan_out
 set_output_delay {*}$fabric_outside -min 0 [get_ports scan_out[4]]
 
 # scan_en reaches every scan flop and clock gate of both clocks through its own
-# tree. the tester moves it a whole shift period ahead of the edge that uses
-# it, so the tree gets the whole period in the flow.
-set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+# tree. the tester sets it a whole shift period (10 ns) ahead of the edge that
+# uses it, while the flow times it against the functional clocks, so its
+# arrival is put that far ahead. both sign-off modes hold it constant.
+set_input_delay {*}$core_outside -max [expr {$core_period - 10000.0}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$fabric_outside -max 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max [expr {$fabric_period - 10000.0}] -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]

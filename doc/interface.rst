@@ -420,13 +420,16 @@ A transfer gets ERROR when:
      - a read of ``SF_COUNT``, ``DROP_COUNT`` or ``STRAY_COUNT`` while
        ``CORE_READY`` is low
    * - fabric reset
-     - an address phase at an edge where ``rst_fabric_n`` is low, and a write
-       or ERROR response in progress at an edge where ``rst_fabric_n`` is low
+     - an address phase at an edge where the fabric domain is in reset, and a
+       write or ERROR response in progress at such an edge
 
-Writing ``CTRL`` with bit 0 low is an OKAY write with no effect. The address
-phase detector and the two ERROR response registers have no reset, so that
-they work while ``rst_fabric_n`` is low. While no data phase is open, also
-during the reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
+Writing ``CTRL`` with bit 0 low is an OKAY write with no effect.
+
+The fabric domain is in reset at every edge where ``rst_fabric_n`` is low. The
+address phase detector and the two ERROR response registers have no reset, so
+that they work while the domain is in reset. While
+no data phase is open, also during the reset, ``ahb_hreadyout`` is high and
+``ahb_hresp`` low.
 
 Configuration handshake
 -----------------------

@@ -279,7 +279,8 @@ likewise from ``b(2k+1)``.
 For the pilot sample ``y = yi + j*yq`` the extractor forms
 ``y * conj(sx + j*sy)``:
 
-``zi = sx*yi + sy*yq``, ``zq = sx*yq - sy*yi`` (signed 11-bit)
+``zi = sx*yi + sy*yq``, ``zq = sx*yq - sy*yi`` (signed 12-bit, since
+``yi = yq = -512`` gives 1024)
 
 and measures it: ``(mag, phi) = vector(8*zi, 8*zq, 0)``. ``phi`` is the
 maximum-likelihood phase of the pilot.
@@ -310,7 +311,7 @@ pilots ``E`` is the extractor's ``e``.
 Unwrap, relative to pilot 2:
 
 - ``D1 = -wrap16(phi2 - phi1)``, ``D3 = wrap16(phi3 - phi2)``,
-  ``D4 = D3 + wrap16(phi4 - phi3)`` (17-bit).
+  ``D4 = D3 + wrap16(phi4 - phi3)``; ``D1`` and ``D4`` need 17 bits.
 
 The smoothed phases at pilots 2 and 3 are weighted means of the four pilot
 phases. With the pilot chain's precision matrix scaled by ``q``, a tridiagonal
@@ -328,8 +329,8 @@ products of its leading and trailing minors. In ``2^-8`` units:
 - ``o2 = sgn(N2) * (|N2| / S2)``, ``o3 = sgn(N3) * (|N3| / S3)``, the
   quotients truncated toward zero.
 
-``S2`` and ``S3`` are at least 1 because pilot 2 exists. ``g`` and ``h`` fit in
-26 bits, ``N2`` and ``N3`` in 45 bits, ``o2`` and ``o3`` in 18 bits.
+``S2`` and ``S3`` are at least 1 because pilot 2 exists, and below ``2^25``;
+``|N2|`` and ``|N3|`` are below ``2^41``, ``|o2|`` and ``|o3|`` at most 65536.
 
 The block record holds:
 
@@ -503,8 +504,12 @@ The clocks are asynchronous. Every crossing is a level handshake through
 
 Both resets are active low and synchronous to their clocks; the chip's reset
 controller releases them, holding each low for at least four cycles of its
-clock. No flip-flop has an asynchronous reset, so every flip-flop can be
-scanned. Control registers reset; datapath registers do not. Every clock gate
+clock. The core reset is registered at its pin and again next to every unit,
+so that no reset net has to cross the die in one cycle: the core domain is in
+reset from the second edge after ``rst_core_n`` falls to the second edge after
+it rises, and "in reset" means this delayed state below. The fabric domain,
+small and at 400 MHz, takes ``rst_fabric_n`` directly. No flip-flop has an asynchronous
+reset, so every flip-flop can be scanned. Control registers reset; datapath registers do not. Every clock gate
 is open while its domain's reset is asserted, so that synchronous resets reach
 the gated registers.
 

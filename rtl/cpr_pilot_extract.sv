@@ -83,24 +83,22 @@ module cpr_pilot_extract
   end
 
   // remove the pilot symbol, y * conj(sx + j*sy)
-  logic signed [SAMPLE_W:0] wide_i;
-  logic signed [SAMPLE_W:0] wide_q;
-  logic signed [SAMPLE_W:0] term_ii;
-  logic signed [SAMPLE_W:0] term_qq;
-  logic signed [SAMPLE_W:0] term_qi;
-  logic signed [SAMPLE_W:0] term_iq;
-  logic signed [SAMPLE_W:0] pilot_zi_q;
-  logic signed [SAMPLE_W:0] pilot_zq_q;
+  logic signed [SAMPLE_W+1:0] wide_i;
+  logic signed [SAMPLE_W+1:0] wide_q;
+  logic signed [SAMPLE_W+1:0] term_ii;
+  logic signed [SAMPLE_W+1:0] term_qq;
+  logic signed [SAMPLE_W+1:0] term_qi;
+  logic signed [SAMPLE_W+1:0] term_iq;
+  logic signed [SAMPLE_W+1:0] pilot_zi_q;
+  logic signed [SAMPLE_W+1:0] pilot_zq_q;
 
-  assign wide_i = (SAMPLE_W+1)'(pilot_i_q);
-  assign wide_q = (SAMPLE_W+1)'(pilot_q_q);
+  assign wide_i = (SAMPLE_W+2)'(pilot_i_q);
+  assign wide_q = (SAMPLE_W+2)'(pilot_q_q);
   assign term_ii = flip_x ? -wide_i : wide_i;
   assign term_qq = flip_y ? -wide_q : wide_q;
   assign term_qi = flip_x ? -wide_q : wide_q;
   assign term_iq = flip_y ? wide_i : -wide_i;
 
-  // zi and zq keep the specified 11 bits, so at yi = yq = -512 with sx = -1
-  // one of them reaches +1024 and wraps to -1024
   always_ff @(posedge clk_core) begin
     pilot_zi_q <= term_ii + term_qq;
     pilot_zq_q <= term_qi + term_iq;

@@ -19,6 +19,7 @@ package cpr_pkg;
   localparam int RECORD_QUEUE = 16;
   localparam int VERDICT_FIFO = 128;
   localparam int READY_CYCLES = 32;
+  localparam int CORE_RESET_STAGES = 2;
 
   // word widths
   localparam int SAMPLE_W = 10;

@@ -59,6 +59,40 @@ module cpr_top
     logic [SLOPE_W-1:0]      slope_b;
   } words_t;
 
+  // core reset
+  // registered at its pin and again next to every unit, so that no reset net
+  // crosses the die within one cycle. the core acts on its reset two cycles
+  // after the pin.
+  logic rst_core_pin_q;
+  logic rst_config_q;
+  logic rst_status_core_q;
+  logic rst_input_q;
+  logic rst_extract_x_q;
+  logic rst_extract_y_q;
+  logic rst_smoother_x_q;
+  logic rst_smoother_y_q;
+  logic rst_scheduler_x_q;
+  logic rst_scheduler_y_q;
+  logic rst_channel_q;
+  logic rst_output_q;
+  logic [2*PARTS-1:0] rst_part_q;
+
+  always_ff @(posedge clk_core) begin
+    rst_core_pin_q <= rst_core_n;
+    rst_config_q <= rst_core_pin_q;
+    rst_status_core_q <= rst_core_pin_q;
+    rst_input_q <= rst_core_pin_q;
+    rst_extract_x_q <= rst_core_pin_q;
+    rst_extract_y_q <= rst_core_pin_q;
+    rst_smoother_x_q <= rst_core_pin_q;
+    rst_smoother_y_q <= rst_core_pin_q;
+    rst_scheduler_x_q <= rst_core_pin_q;
+    rst_scheduler_y_q <= rst_core_pin_q;
+    rst_channel_q <= rst_core_pin_q;
+    rst_output_q <= rst_core_pin_q;
+    rst_part_q <= {2*PARTS{rst_core_pin_q}};
+  end
+
   // configuration and status
   logic             cfg_req;
   logic [CFG_W-1:0] cfg_set;
@@ -104,7 +138,7 @@ module cpr_top
 
   cpr_config_sync u_config (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_config_q),
     .cfg_req(cfg_req),
     .cfg_set(cfg_set),
     .cfg_ack(cfg_ack),
@@ -119,7 +153,7 @@ module cpr_top
 
   cpr_status_sync u_status (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_status_core_q),
     .clk_fabric(clk_fabric),
     .rst_fabric_n(rst_fabric_n),
     .core_ready(core_ready),
@@ -168,7 +202,7 @@ module cpr_top
 
   cpr_input_stage u_input (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_input_q),
     .in_valid(in_valid),
     .in_sof(in_sof),
     .in_x_i(in_x_i),
@@ -216,7 +250,7 @@ module cpr_top
 
   cpr_pilot_extract #(.SEED(PRBS_SEED_X)) u_extract_x (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_extract_x_q),
     .sample_i(x_i),
     .sample_q(x_q),
     .mark_pilot(mark_pilot),
@@ -236,7 +270,7 @@ module cpr_top
 
   cpr_kalman_smoother u_smoother_x (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_smoother_x_q),
     .pilot_valid(pilot_x_valid),
     .pilot_first(pilot_x_first),
     .pilot_end(pilot_x_end),
@@ -254,7 +288,7 @@ module cpr_top
 
   cpr_block_scheduler u_scheduler_x (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_scheduler_x_q),
     .record_valid(record_x_valid),
     .record_last(record_x_last),
     .record_mu(record_x_mu),
@@ -296,7 +330,7 @@ module cpr_top
 
   cpr_pilot_extract #(.SEED(PRBS_SEED_Y)) u_extract_y (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_extract_y_q),
     .sample_i(y_i),
     .sample_q(y_q),
     .mark_pilot(mark_pilot),
@@ -316,7 +350,7 @@ module cpr_top
 
   cpr_kalman_smoother u_smoother_y (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_smoother_y_q),
     .pilot_valid(pilot_y_valid),
     .pilot_first(pilot_y_first),
     .pilot_end(pilot_y_end),
@@ -334,7 +368,7 @@ module cpr_top
 
   cpr_block_scheduler u_scheduler_y (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_scheduler_y_q),
     .record_valid(record_y_valid),
     .record_last(record_y_last),
     .record_mu(record_y_mu),
@@ -400,7 +434,7 @@ module cpr_top
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_channel_q) begin
       flags_x_q <= '0;
       flags_y_q <= '0;
     end else begin
@@ -409,8 +443,23 @@ module cpr_top
     end
   end
 
+  // configuration copies next to each partition
+  // a bank is loaded only while no superframe uses it, and a lane first reads
+  // it about 100 cycles after its superframe starts, so this cycle of delay
+  // changes no result
+  logic [1:0]               part_format_q [2*PARTS];
+  logic [2*SOFT_GAIN_W-1:0] part_soft_gain_q [2*PARTS];
+
+  always_ff @(posedge clk_core) begin
+    for (int part = 0; part < 2*PARTS; part++) begin
+      part_format_q[part] <= cfg_format;
+      part_soft_gain_q[part] <= cfg_soft_gain;
+    end
+  end
+
   // partitions, four per polarization in a ring; the scan chains pass through
-  // them in the order x0 to y3 and reach the top's own flops in the layout
+  // them in the order x0, x3, x2, x1, y0, y3, y2, y1, each to its neighbor,
+  // and reach the top's own flops in the layout
   wire  [2*RES_W-1:0] prev_x_res [PARTS];
   wire  [2*RES_W-1:0] next_x_res [PARTS];
   wire  [2*RES_W-1:0] prev_y_res [PARTS];
@@ -421,7 +470,7 @@ module cpr_top
 
   cpr_partition u_part_x0 (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_part_q[0]),
     .smp_i(smp_x_i_q[0]),
     .smp_q(smp_x_q_q[0]),
     .bc_valid(flags_x_q.valid),
@@ -435,8 +484,8 @@ module cpr_top
     .bc_pilot_lane(words_x_q.pilot_lane),
     .bc_mu_b(words_x_q.mu_b),
     .bc_slope_b(words_x_q.slope_b),
-    .cfg_format(cfg_format),
-    .cfg_soft_gain(cfg_soft_gain),
+    .cfg_format(part_format_q[0]),
+    .cfg_soft_gain(part_soft_gain_q[0]),
     .cfg_index(2'd0),
     .nb_prev_res_i(next_x_res[3]),
     .nb_prev_res_o(prev_x_res[0]),
@@ -452,7 +501,7 @@ module cpr_top
 
   cpr_partition u_part_x1 (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_part_q[1]),
     .smp_i(smp_x_i_q[1]),
     .smp_q(smp_x_q_q[1]),
     .bc_valid(flags_x_q.valid),
@@ -466,8 +515,8 @@ module cpr_top
     .bc_pilot_lane(words_x_q.pilot_lane),
     .bc_mu_b(words_x_q.mu_b),
     .bc_slope_b(words_x_q.slope_b),
-    .cfg_format(cfg_format),
-    .cfg_soft_gain(cfg_soft_gain),
+    .cfg_format(part_format_q[1]),
+    .cfg_soft_gain(part_soft_gain_q[1]),
     .cfg_index(2'd1),
     .nb_prev_res_i(next_x_res[0]),
     .nb_prev_res_o(prev_x_res[1]),
@@ -477,13 +526,13 @@ module cpr_top
     .res_q(res_x_q[1]),
     .res_phase(res_x_phase[1]),
     .scan_en(scan_en),
-    .scan_in(chain[1]),
-    .scan_out(chain[2])
+    .scan_in(chain[3]),
+    .scan_out(chain[4])
   );
 
   cpr_partition u_part_x2 (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_part_q[2]),
     .smp_i(smp_x_i_q[2]),
     .smp_q(smp_x_q_q[2]),
     .bc_valid(flags_x_q.valid),
@@ -497,8 +546,8 @@ module cpr_top
     .bc_pilot_lane(words_x_q.pilot_lane),
     .bc_mu_b(words_x_q.mu_b),
     .bc_slope_b(words_x_q.slope_b),
-    .cfg_format(cfg_format),
-    .cfg_soft_gain(cfg_soft_gain),
+    .cfg_format(part_format_q[2]),
+    .cfg_soft_gain(part_soft_gain_q[2]),
     .cfg_index(2'd2),
     .nb_prev_res_i(next_x_res[1]),
     .nb_prev_res_o(prev_x_res[2]),
@@ -514,7 +563,7 @@ module cpr_top
 
   cpr_partition u_part_x3 (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_part_q[3]),
     .smp_i(smp_x_i_q[3]),
     .smp_q(smp_x_q_q[3]),
     .bc_valid(flags_x_q.valid),
@@ -528,8 +577,8 @@ module cpr_top
     .bc_pilot_lane(words_x_q.pilot_lane),
     .bc_mu_b(words_x_q.mu_b),
     .bc_slope_b(words_x_q.slope_b),
-    .cfg_format(cfg_format),
-    .cfg_soft_gain(cfg_soft_gain),
+    .cfg_format(part_format_q[3]),
+    .cfg_soft_gain(part_soft_gain_q[3]),
     .cfg_index(2'd3),
     .nb_prev_res_i(next_x_res[2]),
     .nb_prev_res_o(prev_x_res[3]),
@@ -539,13 +588,13 @@ module cpr_top
     .res_q(res_x_q[3]),
     .res_phase(res_x_phase[3]),
     .scan_en(scan_en),
-    .scan_in(chain[3]),
-    .scan_out(chain[4])
+    .scan_in(chain[1]),
+    .scan_out(chain[2])
   );
 
   cpr_partition u_part_y0 (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_part_q[4]),
     .smp_i(smp_y_i_q[0]),
     .smp_q(smp_y_q_q[0]),
     .bc_valid(flags_y_q.valid),
@@ -559,8 +608,8 @@ module cpr_top
     .bc_pilot_lane(words_y_q.pilot_lane),
     .bc_mu_b(words_y_q.mu_b),
     .bc_slope_b(words_y_q.slope_b),
-    .cfg_format(cfg_format),
-    .cfg_soft_gain(cfg_soft_gain),
+    .cfg_format(part_format_q[4]),
+    .cfg_soft_gain(part_soft_gain_q[4]),
     .cfg_index(2'd0),
     .nb_prev_res_i(next_y_res[3]),
     .nb_prev_res_o(prev_y_res[0]),
@@ -576,7 +625,7 @@ module cpr_top
 
   cpr_partition u_part_y1 (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_part_q[5]),
     .smp_i(smp_y_i_q[1]),
     .smp_q(smp_y_q_q[1]),
     .bc_valid(flags_y_q.valid),
@@ -590,8 +639,8 @@ module cpr_top
     .bc_pilot_lane(words_y_q.pilot_lane),
     .bc_mu_b(words_y_q.mu_b),
     .bc_slope_b(words_y_q.slope_b),
-    .cfg_format(cfg_format),
-    .cfg_soft_gain(cfg_soft_gain),
+    .cfg_format(part_format_q[5]),
+    .cfg_soft_gain(part_soft_gain_q[5]),
     .cfg_index(2'd1),
     .nb_prev_res_i(next_y_res[0]),
     .nb_prev_res_o(prev_y_res[1]),
@@ -601,13 +650,13 @@ module cpr_top
     .res_q(res_y_q[1]),
     .res_phase(res_y_phase[1]),
     .scan_en(scan_en),
-    .scan_in(chain[5]),
-    .scan_out(chain[6])
+    .scan_in(chain[7]),
+    .scan_out(chain[8])
   );
 
   cpr_partition u_part_y2 (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_part_q[6]),
     .smp_i(smp_y_i_q[2]),
     .smp_q(smp_y_q_q[2]),
     .bc_valid(flags_y_q.valid),
@@ -621,8 +670,8 @@ module cpr_top
     .bc_pilot_lane(words_y_q.pilot_lane),
     .bc_mu_b(words_y_q.mu_b),
     .bc_slope_b(words_y_q.slope_b),
-    .cfg_format(cfg_format),
-    .cfg_soft_gain(cfg_soft_gain),
+    .cfg_format(part_format_q[6]),
+    .cfg_soft_gain(part_soft_gain_q[6]),
     .cfg_index(2'd2),
     .nb_prev_res_i(next_y_res[1]),
     .nb_prev_res_o(prev_y_res[2]),
@@ -638,7 +687,7 @@ module cpr_top
 
   cpr_partition u_part_y3 (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_part_q[7]),
     .smp_i(smp_y_i_q[3]),
     .smp_q(smp_y_q_q[3]),
     .bc_valid(flags_y_q.valid),
@@ -652,8 +701,8 @@ module cpr_top
     .bc_pilot_lane(words_y_q.pilot_lane),
     .bc_mu_b(words_y_q.mu_b),
     .bc_slope_b(words_y_q.slope_b),
-    .cfg_format(cfg_format),
-    .cfg_soft_gain(cfg_soft_gain),
+    .cfg_format(part_format_q[7]),
+    .cfg_soft_gain(part_soft_gain_q[7]),
     .cfg_index(2'd3),
     .nb_prev_res_i(next_y_res[2]),
     .nb_prev_res_o(prev_y_res[3]),
@@ -663,14 +712,14 @@ module cpr_top
     .res_q(res_y_q[3]),
     .res_phase(res_y_phase[3]),
     .scan_en(scan_en),
-    .scan_in(chain[7]),
-    .scan_out(chain[8])
+    .scan_in(chain[5]),
+    .scan_out(chain[6])
   );
 
   // outputs, with the flags of the broadcast delayed to the results
   cpr_output_stage u_output (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_output_q),
     .bc_valid(flags_x_q.valid),
     .bc_first(flags_x_q.first),
     .bc_pilot(flags_x_q.pilot),

@@ -1,0 +1,3 @@
+tb/cpr_model_pkg.sv
+tb/cpr_stim_pkg.sv
+tb/cpr_tb.sv
