@@ -398,6 +398,11 @@ path from an input to an output.
   next cycle.
 - An ERROR response is the usual two cycles: ``ahb_hreadyout`` low with
   ``ahb_hresp`` high, then both high. A write that gets ERROR changes nothing.
+  A transfer refused at its address phase (address, size, read-only, busy,
+  core not ready, fabric reset) gets the two ERROR cycles at once; a write
+  refused for its value gets the wait state first, three cycles in all.
+- Values are checked on the register's own bits: ``SPACING`` reads bits 7:0
+  (0x163 writes 99), ``NOISE_VAR`` bits 15:0 (0x10000 writes 0, an ERROR).
 
 A transfer gets ERROR when:
 
@@ -423,7 +428,8 @@ A transfer gets ERROR when:
      - an address phase at an edge where the fabric domain is in reset, and a
        write or ERROR response in progress at such an edge
 
-Writing ``CTRL`` with bit 0 low is an OKAY write with no effect.
+Writing ``CTRL`` with bit 0 low is an OKAY write with no effect. A read whose
+address phase came before the fabric reset completes with OKAY and its data.
 
 The fabric domain is in reset at every edge where ``rst_fabric_n`` is low. The
 address phase detector and the two ERROR response registers have no reset, so
@@ -446,7 +452,9 @@ levels, each crossing through a ``cpr_sync``.
    into its idle bank, and takes it. Each superframe uses the bank most
    recently loaded before its ``in_sof`` reaches the input registers. The
    switch happens at the first such ``in_sof``, or at the load if no
-   superframe is open then.
+   superframe is open then: the first cycle at or after the load that has an
+   ``in_sof`` or no superframe open. The load is the first cycle in which the
+   bank shows the new set.
 3. ``L`` cycles after the switch the core raises the acknowledge.
 4. The fabric side lowers the request, the core lowers the acknowledge, and
    ``BUSY`` clears when the fabric side sees it low.
@@ -459,6 +467,9 @@ with the committed set unchanged, and the handshake runs as above, except that
 the core loads bank 0, uses it at once, drops the fetch request on the load and
 acknowledges at once, because nothing is in flight. A commit that is in flight
 when the core resets serves as the fetch: the core loads its set the same way.
+A fetch that arrives while a write is in its address or wait phase waits for
+that write, so that an accepted commit is never lost; a ``CTRL.COMMIT`` whose
+address phase sees ``BUSY`` from a fetch gets ERROR and must be repeated.
 
 .. list-table::
    :header-rows: 1

@@ -504,7 +504,9 @@ The clocks are asynchronous. Every crossing is a level handshake through
 
 Both resets are active low and synchronous to their clocks; the chip's reset
 controller releases them, holding each low for at least four cycles of its
-clock. The core reset is registered at its pin and again next to every unit,
+clock, with both clocks running. A fabric clock that starts more than about
+4 ns after the resets are asserted lets the core take the fabric side's
+power-up request as its fetch. The core reset is registered at its pin and again next to every unit,
 so that no reset net has to cross the die in one cycle: the core domain is in
 reset from the second edge after ``rst_core_n`` falls to the second edge after
 it rises, and "in reset" means this delayed state below. The fabric domain,

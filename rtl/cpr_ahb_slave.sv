@@ -110,9 +110,9 @@ module cpr_ahb_slave
   assign write_ok = write_wait_q & ~value_bad;
 
   // responses
-  // The address phase detector and the two response registers have no
-  // reset: they must answer transfers with ERROR while rst_fabric_n is low.
-  // An idle bus flushes them to OKAY within three cycles.
+  // the address phase detector and the two response registers have no reset,
+  // so that they answer transfers with ERROR while rst_fabric_n is low, and
+  // an idle bus flushes them to OKAY within three cycles
   assign error_start = (take & (access_error | ~rst_fabric_n))
                      | (write_wait_q & (value_bad | ~rst_fabric_n));
 
@@ -193,8 +193,8 @@ module cpr_ahb_slave
 
   assign commit_write = write_ok & (write_index_q == CTRL) & ahb_hwdata[0];
 
-  // A fetch waits while a write is in its address or wait phase, so that a
-  // commit accepted as not busy is never lost to it.
+  // a fetch waits while a write is in its address or wait phase, so that a
+  // commit accepted as not busy is never lost to it
   assign fetch_start = fetch_seen & ~write_wait_q & ~(take & ahb_hwrite);
 
   cpr_config_calc u_calc (
@@ -250,9 +250,8 @@ module cpr_ahb_slave
     end
   end
 
-  // committed set
-  // It is held for two cycles after the reset is seen, because the core
-  // may still be taking it through its synchronizer.
+  // committed set, held for two cycles after the reset is seen because the
+  // core may still be taking it behind its synchronizer
   assign copy = rst_fabric_n & (state_q == COMMIT_WAIT) & ~ack_seen;
 
   always_ff @(posedge clk_fabric) begin

@@ -100,8 +100,8 @@ module cpr_config_calc
   end
 
   // restoring division, one quotient bit a step
-  // The first step of each division only compares the dividend's bits above
-  // the quotient with the divisor, which flags a quotient that saturates.
+  // the first step of each division only compares the dividend's bits above
+  // the quotient with the divisor, which flags a quotient that saturates
   assign compare_step = (step_q == '0);
 
   always_comb begin

@@ -16,7 +16,7 @@ module cpr_config_sync
 );
 
   localparam int SETTLE_W = $clog2(LATENCY);
-  localparam int WARM_W = $clog2(READY_CYCLES + 1);
+  localparam int WARM_W = $clog2(READY_CYCLES - CORE_RESET_STAGES + 1);
 
   logic request;
   logic fetch_q;
@@ -52,9 +52,9 @@ module cpr_config_sync
   assign settle_end = settling_q & (settle_count_q == SETTLE_W'(LATENCY - 1));
 
   // handshake
-  // A request that falls before the acknowledge is remembered in cancel_q:
-  // the switch still completes, but without an acknowledge, so that a
-  // request seen high afterwards is always a new one.
+  // a request that falls before the acknowledge is remembered in cancel_q,
+  // and the switch then completes without an acknowledge, so that a request
+  // seen high afterwards is always a new one
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       fetch_q <= 1'b1;
@@ -104,10 +104,10 @@ module cpr_config_sync
   end
 
   // ready after the warm-up and the fetch
-  // core_ready rises one cycle after READY_CYCLES, because the input stage
-  // qualifies in_sof behind its input register: the in_sof of port cycle
-  // READY_CYCLES is the first one taken. the count starts when the reset,
-  // registered twice on its way here, releases this unit.
+  // core_ready rises one cycle after READY_CYCLES because the input stage
+  // qualifies in_sof behind its input register, so the in_sof of port cycle
+  // READY_CYCLES is the first one taken, and the count starts when the
+  // reset, registered twice on its way here, releases this unit
   assign warm = (warm_count_q == WARM_W'(READY_CYCLES - CORE_RESET_STAGES));
 
   always_ff @(posedge clk_core) begin

@@ -84,9 +84,9 @@ module cpr_status_sync (
   end
 
   // ready level
-  // core_ready is a register of the core's configuration handshake, so it
-  // crosses without a local flop. Readiness also waits for a snapshot taken
-  // with the core ready, so that counts from before a core reset never show.
+  // core_ready comes from a register of cpr_config_sync and crosses without
+  // a local flop, and readiness also waits for a snapshot taken with the core
+  // ready, so that counts from before a core reset never show
   cpr_sync u_ready_sync (
     .clk(clk_fabric),
     .rst_n(rst_fabric_n),
