@@ -91,7 +91,7 @@ runs are named by their ``+test`` plusarg.
        finishes that switch without acknowledging, and treats the next high
        request as a new commit; the fabric side waits for the acknowledge low
        before it raises a request.
-     - ``fabric_reset``
+     - ``fabric_commit``
    * - S2
      - The top's drop check carried no load for the eight partitions, only
        1.5 mW per SRAM.
@@ -117,7 +117,7 @@ runs are named by their ``+test`` plusarg.
      - An address-phase detector and the ERROR response registers have no
        reset; every transfer whose address phase or open data phase meets an
        edge with the reset asserted gets ERROR.
-     - ``fabric_reset``, ``ahb``
+     - ``ahb``
    * - S5
      - A fabric reset just after a commit could make the core load a mixture
        of the old and new sets.
@@ -125,4 +125,5 @@ runs are named by their ``+test`` plusarg.
      - The request drops at once, but the committed set is held for two
        fabric cycles after the reset is seen, longer than the core's load
        takes after the request.
-     - ``fabric_reset``
+     - ``fabric_commit`` (each superframe checked against both sets; a reset
+       54 and 55 fabric cycles after the commit brackets the load)

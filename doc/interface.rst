@@ -379,7 +379,12 @@ is one 32-bit word, and bits not listed read 0 and ignore writes.
 
 ``SPACING`` to ``PN_VAR`` read back the value written, not the committed one.
 The three counters live in the core domain (``rst_core_n`` clears them) and are
-copied to the fabric side at least every 16 fabric cycles.
+copied to the fabric side at least every 16 fabric cycles. After a fabric
+reset ``CORE_READY`` reads 0, and counter reads get ERROR, until the first copy
+arrives, about six fabric cycles later. After a core reset ``BUSY`` can clear
+before ``CORE_READY`` rises; software waits for ``CORE_READY``. When an
+``in_sof`` is dropped after a core reset, the later cycles of that superframe
+count as stray once the core is ready.
 
 AHB-Lite transfers
 ------------------

@@ -9,7 +9,6 @@ module cpr_tb;
   localparam int SAMPLE_BUS = SAMPLE_W * N;
   localparam int PHASE_BUS = OUT_PHASE_W * N;
   localparam real FABRIC_PERIOD = 2.5;
-  localparam int MISMATCH_PRINTS = 12;
 
   // every input changes this long after its clock edge, so that no drive
   // races the design's sampling of it
@@ -148,6 +147,10 @@ module cpr_tb;
   string test_name = "workload";
   int errors = 0;
   int mismatches_printed = 0;
+  int mismatch_prints = 12;
+  longint mismatch_first = -1;
+  longint mismatch_last = -1;
+  longint mismatch_cycles = 0;
   int frame_count = 0;
 
   longint cycle = 0;
@@ -236,6 +239,7 @@ module cpr_tb;
   function automatic void core_reset_begin();
     longint keys[$];
     core_in_reset = 1'b1;
+    note($sformatf("rst_core_n low from cycle %0d", cycle));
     // the core acts on its reset CORE_RESET_STAGES cycles after the pin
     foreach (expected_frame[key]) if (key > cycle + CORE_RESET_STAGES) keys.push_back(key);
     foreach (keys[i]) begin
@@ -251,13 +255,14 @@ module cpr_tb;
       current_segment.frame.killed = 1'b1;
       current_segment = null;
     end
-    pending_sof.delete();
+    while (pending_sof.size() > 0 && pending_sof[pending_sof.size() - 1] + LATENCY > cycle + CORE_RESET_STAGES)
+      void'(pending_sof.pop_back());
     expect_sf_count = 0;
     expect_drop_count = 0;
     expect_stray_count = 0;
     if (!checking) begin
       checking = 1'b1;
-      check_from = cycle + 1;
+      check_from = cycle + CORE_RESET_STAGES + 1;
     end
   endfunction
 
@@ -359,6 +364,7 @@ module cpr_tb;
           core_in_reset = 1'b0;
           release_cycle = cycle;
           core_releases++;
+          note($sformatf("rst_core_n high from cycle %0d", cycle));
         end
         rst_core_n <= 1'b1;
         drive_next();
@@ -429,7 +435,7 @@ module cpr_tb;
     bit is_signed;
     if (expected === actual) return 0;
     is_signed = width == SAMPLE_W;
-    if (print && mismatches_printed < MISMATCH_PRINTS) begin
+    if (print && mismatches_printed < mismatch_prints) begin
       mismatches_printed++;
       $display("MISMATCH cycle %0d %0s lane %0d %0s expected %0d got %0d", cycle, where, lane,
                field, field_value(expected, width, is_signed), field_value(actual, width, is_signed));
@@ -443,7 +449,7 @@ module cpr_tb;
     count = 0;
     if (expected.valid !== actual.valid || expected.sof !== actual.sof) begin
       count++;
-      if (print && mismatches_printed < MISMATCH_PRINTS) begin
+      if (print && mismatches_printed < mismatch_prints) begin
         mismatches_printed++;
         $display("MISMATCH cycle %0d %0s out_valid/out_sof expected %0b/%0b got %0b/%0b", cycle,
                  where, expected.valid, expected.sof, actual.valid, actual.sof);
@@ -498,6 +504,12 @@ module cpr_tb;
     latency_seen = 1'b1;
   endfunction
 
+  function automatic void count_mismatch();
+    if (mismatch_first < 0) mismatch_first = cycle;
+    mismatch_last = cycle;
+    mismatch_cycles++;
+  endfunction
+
   always @(negedge clk_core) begin
     if (checking && cycle >= check_from) begin
       out_word_t actual;
@@ -521,6 +533,7 @@ module cpr_tb;
           if (compare_words(expected_word(frame, 0, index), actual, 1, where) != 0) begin
             frame.errors[0]++;
             errors++;
+            count_mismatch();
           end
         end else begin
           for (int k = 0; k < frame.candidate.size(); k++)
@@ -528,7 +541,10 @@ module cpr_tb;
           if (index == frame.cycles - 1) resolve_frame(frame);
         end
       end else begin
-        if (compare_words(zero_word(), actual, 1, "(no accepted cycle)") != 0) errors++;
+        if (compare_words(zero_word(), actual, 1, "(no accepted cycle)") != 0) begin
+          errors++;
+          count_mismatch();
+        end
       end
     end
   end
@@ -880,6 +896,7 @@ module cpr_tb;
   endtask
 
   function automatic void fabric_release();
+    note($sformatf("rst_fabric_n rises at core cycle %0d", cycle));
     rst_fabric_n <= 1'b1;
     fabric_releases++;
     registers_to_default();
@@ -1695,6 +1712,7 @@ module cpr_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("mismatches=%d", mismatch_prints));
     void'($urandom(seed));
     $timeformat(-9, 3, " ns", 10);
     $display("test %0s seed %0d core period %0.5f ns", test_name, seed, core_period);
@@ -1734,6 +1752,8 @@ module cpr_tb;
       if (valid_first < 0) fail("no valid output, throughput not measured");
       else $display("FIGURE symbols_per_cycle %0.3f", real'(valid_cycles * N) / real'(valid_last - valid_first + 1));
     end
+    if (mismatch_cycles > 0)
+      $display("%0d output cycles mismatch, from cycle %0d to %0d", mismatch_cycles, mismatch_first, mismatch_last);
     $display("%0s: %0d core cycles, %0d superframes, %0d errors", test_name, cycle, frame_count, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
