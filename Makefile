@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all synth-partition floorplan-partition place-partition
+.PHONY: all synth-partition floorplan-partition place-partition synth-top floorplan-top place-top
 all: place-partition
 
 # A stage is redone when the content of its inputs changes. Its key file
@@ -40,11 +40,14 @@ P_KEYS = $(PARTITION_BUILD)/keys
 
 PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(PARTITION_BUILD) $(FLOW_TOOL)
+# Synthesis never picks a scan register; the layout may size the scan
+# registers that the floorplan swapped in, so its list leaves them out.
+LAYOUT_DONT_USE = $$(echo $$(grep -v '^SDFH' $(P_LISTS)/dont_use.txt))
 PARTITION_FLOW_LISTS = \
-  DONT_USE_CELLS="$$(cat $(P_LISTS)/dont_use.txt)" \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   SCAN_TWIN_FILE=$(P_LISTS)/scan_twins.txt \
   HOLD_CELLS_FILE=$(P_LISTS)/hold_cells.txt \
-  CTS_BUF_LIST="$$(cat $(P_LISTS)/clock_buffers.txt)" \
+  CTS_BUF_LIST="$$(echo $$(cat $(P_LISTS)/clock_buffers.txt))" \
   SLVT_CAP_FILE=$(P_LISTS)/slvt_cap.tcl
 
 # kit files and settings of the flow, as the flow itself resolves them
@@ -118,7 +121,308 @@ $(P_RESULTS)/3_place.odb: $(P_KEYS)/place $(P_RESULTS)/2_floorplan.odb
 
 place-partition: $(P_RESULTS)/3_place.odb
 
-# later stages and the top level are not written yet
-.PHONY: cts-partition route-partition synth-top floorplan-top place-top
-cts-partition route-partition synth-top floorplan-top place-top:
-	@echo "$@: this stage has no flow yet"; exit 1
+# hand-off views: the layout abstract, and one timing view a corner, each
+# corner in a session of its own, from the placed partition for now
+VIEW_SOURCE ?= $(P_RESULTS)/3_place.odb
+VIEW_CORNERS = slow typical fast
+VIEW_LIBS_slow = $$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+VIEW_LIBS_typical = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+VIEW_LIBS_fast = $$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+P_VIEWS = $(PARTITION_BUILD)/views
+P_LEF = $(PARTITION_BUILD)/$(PARTITION).lef
+P_LIBS = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_BUILD)/$(PARTITION)_$(corner).lib)
+
+$(P_VIEWS)/$(PARTITION).sdc: $(PARTITION_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@.new
+	@test $$(grep -c '^[[:space:]]*set_driving_cell' $<) -gt 0 || { echo "$<: no set_driving_cell line to leave out"; exit 1; }
+	@! grep -q 'driving_cell' $@.new || { echo "$@: a driving cell is still set"; exit 1; }
+	mv $@.new $@
+
+$(P_LEF): $(VIEW_SOURCE) $(ROOT)/flow/scripts/abstract.tcl
+	@mkdir -p $(P_VIEWS)
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=view_lef \
+	  ABSTRACT_ODB=$(VIEW_SOURCE) ABSTRACT_LEF=$@.new > $(P_VIEWS)/lef.log 2>&1 || { tail -20 $(P_VIEWS)/lef.log; exit 1; }
+	mv $@.new $@
+
+$(PARTITION_BUILD)/$(PARTITION)_%.lib: $(VIEW_SOURCE) $(P_VIEWS)/$(PARTITION).sdc $(ROOT)/flow/scripts/abstract.tcl
+	@mkdir -p $(P_VIEWS)
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=view_$* \
+	  ABSTRACT_ODB=$(VIEW_SOURCE) ABSTRACT_SDC=$(P_VIEWS)/$(PARTITION).sdc ABSTRACT_CORNER=$* \
+	  ABSTRACT_LIB_FILES='$(VIEW_LIBS_$*)' ABSTRACT_LIB=$@.new > $(P_VIEWS)/$*.log 2>&1 || { tail -20 $(P_VIEWS)/$*.log; exit 1; }
+	@grep -Eq 'cell *\( *"?$(PARTITION)"? *\)' $@.new || { echo "$@.new: no cell $(PARTITION)"; exit 1; }
+	mv $@.new $@
+
+.PHONY: abstract-partition
+abstract-partition: $(P_LEF) $(P_LIBS)
+
+# top level, with the partition as a hardened block from its views
+TOP := cpr_top
+TOP_BUILD ?= $(BUILD)/$(TOP)
+TOP_RTL ?= $(PARTITION_RTL)
+TOP_SDC ?= $(ROOT)/constraints/$(TOP).sdc
+TOP_CONFIG := $(ROOT)/flow/$(TOP)/config.mk
+TOP_RESETS := rst_core_n rst_fabric_n
+TOP_SCRIPTS = $(wildcard $(ROOT)/flow/$(TOP)/*.tcl)
+
+# The top reads the partition's views from its own run, or from a folder that
+# PARTITION_VIEWS names, such as that of a routed partition built elsewhere.
+PARTITION_VIEWS ?= $(PARTITION_BUILD)
+T_VIEW_LEF = $(PARTITION_VIEWS)/$(PARTITION).lef
+T_VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
+P_SLOW_LIB = $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
+
+T_RESULTS = $(TOP_BUILD)/results/asap7/$(TOP)/base
+T_REPORTS = $(TOP_BUILD)/reports/asap7/$(TOP)/base
+T_KEYS = $(TOP_BUILD)/keys
+
+# the kit's files and the cell lists are the partition's, from the same kit
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) PARTITION_VIEWS=$(PARTITION_VIEWS) $(FLOW_TOOL)
+
+# synthesis
+$(T_KEYS)/synth: $(P_LISTS)/done $(T_VIEW_LIBS) FORCE
+	$(call update_key,$@,$(TOP_RTL) $(TOP_SDC) $(P_LISTS)/dont_use.txt $(TOOLS_DIR)/synth.tcl \
+	  $(P_WC_NLDM_LIB_FILES) $(P_SLOW_LIB),$(TOP) $(TOP_RTL) $(SYNTH_SETTINGS))
+
+$(T_RESULTS)/1_synth.odb: $(T_KEYS)/synth
+	@mkdir -p $(T_RESULTS) $(T_REPORTS)/synth
+	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(P_WC_NLDM_LIB_FILES) $(P_SLOW_LIB),\
+	  $(P_LISTS)/dont_use.txt,$(P_TIEHI_CELL_AND_PORT) $(P_TIELO_CELL_AND_PORT),$(TOP_RESETS),\
+	  $(T_RESULTS)/1_2_yosys.v,$(T_REPORTS)/synth)
+	cp $(TOP_SDC) $(T_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) $(PARTITION_FLOW_LISTS) do-1_synth
+	$(call write_def,$@,$(T_RESULTS)/1_synth.def)
+	cp $(T_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
+
+synth-top: $(T_RESULTS)/1_synth.odb
+
+# floorplan: outline from the partitions, scan swap, pins, partitions and
+# keep-out, taps, power grid
+TOP_FLOORPLAN_SCRIPTS = $(TOP_SCRIPTS) $(addprefix $(ROOT)/flow/scripts/,pin_plan.tcl scan_swap.tcl technology.tcl)
+$(T_KEYS)/floorplan: $(T_KEYS)/synth $(T_VIEW_LEF) $(T_VIEW_LIBS) FORCE
+	$(call update_key,$@,$(T_KEYS)/synth $(TOP_FLOORPLAN_SCRIPTS) $(TOP_CONFIG) $(ROOT)/flow/common.mk \
+	  $(TOOLS_DIR)/tools.mk $(T_VIEW_LEF) $(T_VIEW_LIBS) $(P_LISTS)/dont_use.txt $(P_LISTS)/scan_twins.txt \
+	  $(P_LISTS)/hold_cells.txt,)
+
+$(T_RESULTS)/2_floorplan.odb: $(T_KEYS)/floorplan $(T_RESULTS)/1_synth.odb
+	$(TOP_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) do-floorplan
+	$(call write_def,$@,$(T_RESULTS)/2_floorplan.def)
+	cp $(T_RESULTS)/2_floorplan.def $(TOP_BUILD)/floorplan.def
+
+floorplan-top: $(T_RESULTS)/2_floorplan.odb
+
+# placement: global placement, scan stitching, repair, detailed placement
+$(T_KEYS)/place: $(T_KEYS)/floorplan FORCE
+	$(call update_key,$@,$(T_KEYS)/floorplan $(PLACE_SCRIPTS) $(P_LISTS)/slvt_cap.tcl,)
+
+$(T_RESULTS)/3_place.odb: $(T_KEYS)/place $(T_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) do-place
+	$(call write_def,$@,$(T_RESULTS)/3_place.def)
+	cp $(T_RESULTS)/3_place.def $(TOP_BUILD)/placed.def
+	@grep -E '^(wns|tns) max' $(T_REPORTS)/3_detailed_place.rpt
+
+place-top: $(T_RESULTS)/3_place.odb
+
+# layout picture of the placed top, drawn by OpenROAD from the DEF; at the
+# top's size the cells show only in an image about 2,400 pixels wide
+TOP_PICTURE = $(ROOT)/doc/images/$(TOP).png
+$(TOP_PICTURE): $(T_RESULTS)/3_place.odb $(ROOT)/scripts/layout_picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) OPENROAD_EXE=$(PICTURE_EXE) run RUN_SCRIPT=$(ROOT)/scripts/layout_picture.tcl \
+	  RUN_LOG_NAME_STEM=picture PICTURE_LEFS='$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
+	  PICTURE_DEF=$(T_RESULTS)/3_place.def PICTURE_FILE=$@ PICTURE_WIDTH=2400 > $(TOP_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+
+.PHONY: picture-top
+picture-top: $(TOP_PICTURE)
+
+# The flow joins the lines of a list passed in a variable into one word, so
+# the back end passes each generated cell list as one line of names.
+BACK_END_LISTS = \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  CTS_BUF_LIST="$$(echo $$(cat $(P_LISTS)/clock_buffers.txt))"
+
+# clock tree: port registers to their pins, the SRAM's clock pins held off
+# the tree, the constraints read again for the port budgets, repair at both
+# corners, the SLVT cap
+CTS_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,tree_prepare.tcl port_registers.tcl cts_prepare.tcl macro_clocks.tcl \
+  tree_repair.tcl back_end.tcl vt_cap.tcl technology.tcl)
+$(P_KEYS)/cts: $(P_KEYS)/place FORCE
+	$(call update_key,$@,$(P_KEYS)/place $(CTS_SCRIPTS) $(P_LISTS)/clock_buffers.txt,)
+
+$(P_RESULTS)/4_cts.odb: $(P_KEYS)/cts $(P_RESULTS)/3_place.odb
+	$(PARTITION_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) TREE_SDC_FILE=$(PARTITION_SDC) do-cts
+	$(call write_def,$@,$(P_RESULTS)/4_cts.def)
+	cp $(P_RESULTS)/4_cts.def $(PARTITION_BUILD)/cts.def
+	@grep -E 'slack|cells' $(P_REPORTS)/4_cts_figures.rpt
+
+.PHONY: cts-partition
+cts-partition: $(P_RESULTS)/4_cts.odb
+
+# global route: repair on the routes' parasitics with the hold cells, the
+# SLVT cap, the antenna check
+GRT_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,route_repair.tcl back_end.tcl vt_cap.tcl)
+$(P_KEYS)/grt: $(P_KEYS)/cts FORCE
+	$(call update_key,$@,$(P_KEYS)/cts $(GRT_SCRIPTS),)
+
+$(P_RESULTS)/5_1_grt.odb: $(P_KEYS)/grt $(P_RESULTS)/4_cts.odb
+	$(PARTITION_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) do-5_1_grt
+	$(call write_def,$@,$(P_RESULTS)/5_1_grt.def)
+	cp $(P_RESULTS)/5_1_grt.def $(PARTITION_BUILD)/grt.def
+	@grep -E 'slack|cells' $(P_REPORTS)/5_1_grt_figures.rpt
+
+.PHONY: global-route-partition
+global-route-partition: $(P_RESULTS)/5_1_grt.odb
+
+# detailed route and filler cells
+$(P_KEYS)/route: $(P_KEYS)/grt FORCE
+	$(call update_key,$@,$(P_KEYS)/grt,)
+
+$(P_RESULTS)/5_route.odb: $(P_KEYS)/route $(P_RESULTS)/5_1_grt.odb
+	$(PARTITION_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$@,$(P_RESULTS)/5_route.def)
+	cp $(P_RESULTS)/5_route.def $(PARTITION_BUILD)/route.def
+	@test -f $(P_REPORTS)/5_route_drc.rpt
+	@echo "router violations: $$(grep -c '^violation type' $(P_REPORTS)/5_route_drc.rpt)"
+
+.PHONY: route-partition
+route-partition: $(P_RESULTS)/5_route.odb
+
+# extraction and final reports, the GDS with the SRAM as an empty cell, and
+# the files that sign-off reads
+$(P_KEYS)/final: $(P_KEYS)/route FORCE
+	$(call update_key,$@,$(P_KEYS)/route $(addprefix $(ROOT)/flow/scripts/,final_figures.tcl back_end.tcl),)
+
+$(P_RESULTS)/6_final.odb: $(P_KEYS)/final $(P_RESULTS)/5_route.odb
+	$(PARTITION_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) do-finish do-gds
+	for kind in odb def gds v spef; do cp $(P_RESULTS)/6_final.$$kind $(PARTITION_BUILD)/final.$$kind; done
+	@grep -E 'slack|cells' $(P_REPORTS)/6_final_figures.rpt
+
+.PHONY: final-partition
+final-partition: $(P_RESULTS)/6_final.odb
+
+# hand-off views of the routed partition: the abstract, and one timing view
+# a corner from the extracted routing, each in a session of its own and from
+# the constraints without a driving cell
+ROUTED_VIEWS = $(P_VIEWS)/routed
+ROUTED_LIBS = $(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(PARTITION)_$(corner).lib)
+
+$(ROUTED_VIEWS)/$(PARTITION).lef: $(P_RESULTS)/6_final.odb $(ROOT)/flow/scripts/routed_views.tcl
+	@mkdir -p $(ROUTED_VIEWS)
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_views.tcl RUN_LOG_NAME_STEM=routed_view_lef \
+	  VIEW_ODB=$(P_RESULTS)/6_final.odb VIEW_LEF=$@.new > $(ROUTED_VIEWS)/lef.log 2>&1 || { tail -20 $(ROUTED_VIEWS)/lef.log; exit 1; }
+	mv $@.new $@
+
+$(ROUTED_VIEWS)/$(PARTITION)_%.lib: $(P_RESULTS)/6_final.odb $(P_VIEWS)/$(PARTITION).sdc $(ROOT)/flow/scripts/routed_views.tcl
+	@mkdir -p $(ROUTED_VIEWS)
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_views.tcl RUN_LOG_NAME_STEM=routed_view_$* \
+	  VIEW_ODB=$(P_RESULTS)/6_final.odb VIEW_SPEF=$(P_RESULTS)/6_final.spef VIEW_SDC=$(P_VIEWS)/$(PARTITION).sdc \
+	  VIEW_CORNER=$* VIEW_LIB_FILES='$(VIEW_LIBS_$*)' VIEW_LIB=$@.new > $(ROUTED_VIEWS)/$*.log 2>&1 \
+	  || { tail -20 $(ROUTED_VIEWS)/$*.log; exit 1; }
+	@grep -Eq 'cell *\( *"?$(PARTITION)"? *\)' $@.new || { echo "$@.new: no cell $(PARTITION)"; exit 1; }
+	mv $@.new $@
+
+# The routed views take the names that the top's flow reads, over the placed ones.
+.PHONY: views-partition
+views-partition: $(ROUTED_VIEWS)/$(PARTITION).lef $(ROUTED_LIBS)
+	cp $(ROUTED_VIEWS)/$(PARTITION).lef $(P_LEF)
+	$(foreach corner,$(VIEW_CORNERS),cp $(ROUTED_VIEWS)/$(PARTITION)_$(corner).lib $(PARTITION_BUILD)/$(PARTITION)_$(corner).lib;)
+
+# layout picture of the routed partition, drawn by OpenROAD from the DEF
+PICTURE = $(ROOT)/doc/images/$(PARTITION).png
+PICTURE_EXE ?= openroad
+$(PICTURE): $(P_RESULTS)/6_final.odb $(ROOT)/scripts/layout_picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen $(PARTITION_FLOW) OPENROAD_EXE=$(PICTURE_EXE) run RUN_SCRIPT=$(ROOT)/scripts/layout_picture.tcl \
+	  RUN_LOG_NAME_STEM=picture PICTURE_LEFS='$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
+	  PICTURE_DEF=$(P_RESULTS)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=320 > $(PARTITION_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(PARTITION_BUILD)/picture.log; exit 1; }
+
+.PHONY: picture-partition
+picture-partition: $(PICTURE)
+
+# equivalence to the RTL: the synthesized netlist, and the netlist of the
+# last database that the flow made in CI (placement for now), with scan held
+# off and its outputs left out. At the top the partition is a black box at
+# its pins. Two clocks there leave glitches and crossings unchecked.
+include $(TOOLS_DIR)/equiv.mk
+
+PARTITION_LAST_DB ?= $(P_RESULTS)/3_place.odb
+TOP_LAST_DB ?= $(T_RESULTS)/3_place.odb
+SCAN_HOLD = scan_en=0
+SCAN_OUTPUTS = scan_out
+EQUIV_BUDGET_PARTITION ?= 600
+EQUIV_BUDGET_TOP ?= 900
+P_EQUIV = $(PARTITION_BUILD)/equiv
+T_EQUIV = $(TOP_BUILD)/equiv
+P_EQUIV_LIBS = $(P_WC_NLDM_LIB_FILES) $(P_ADDITIONAL_LIBS)
+T_EQUIV_LIBS = $(P_WC_NLDM_LIB_FILES) $(P_SLOW_LIB)
+EQUIV_FAULT_CELL = XOR2x
+EQUIV_FAULT_INTO = XNOR2x
+
+.PHONY: equiv-partition equiv-top equiv-partition-fault equiv-top-fault
+equiv-partition: $(P_RESULTS)/1_synth.odb $(PARTITION_LAST_DB)
+	$(call equiv_reference,$(PARTITION),$(PARTITION_RTL),$(P_EQUIV_LIBS),,$(P_EQUIV)/synth)
+	$(call equiv_netlist,$(PARTITION_BUILD)/synth.v,,$(P_EQUIV)/synth)
+	$(call equiv_job,$(P_EQUIV)/synth,$(PARTITION),$(P_EQUIV_LIBS),clk_core,,$(P_REPORTS)/synth/stages,$(EQUIV_BUDGET_PARTITION))
+	$(call equiv_run,$(P_EQUIV)/synth,0)
+	$(call equiv_reference,$(PARTITION),$(PARTITION_RTL),$(P_EQUIV_LIBS),$(SCAN_OUTPUTS),$(P_EQUIV)/layout)
+	$(call equiv_layout_netlist,$(PARTITION_LAST_DB),$(P_EQUIV)/layout/layout.v)
+	$(call equiv_netlist,$(P_EQUIV)/layout/layout.v,$(SCAN_OUTPUTS),$(P_EQUIV)/layout)
+	$(call equiv_job,$(P_EQUIV)/layout,$(PARTITION),$(P_EQUIV_LIBS),clk_core,$(SCAN_HOLD),$(P_REPORTS)/synth/stages,$(EQUIV_BUDGET_PARTITION))
+	$(call equiv_run,$(P_EQUIV)/layout,0)
+
+equiv-top: $(T_RESULTS)/1_synth.odb $(TOP_LAST_DB)
+	$(call equiv_reference,$(TOP),$(TOP_RTL),$(T_EQUIV_LIBS),,$(T_EQUIV)/synth)
+	$(call equiv_netlist,$(TOP_BUILD)/synth.v,,$(T_EQUIV)/synth)
+	$(call equiv_job,$(T_EQUIV)/synth,$(TOP),$(T_EQUIV_LIBS),clk_core clk_fabric,,$(T_REPORTS)/synth/stages,$(EQUIV_BUDGET_TOP))
+	$(call equiv_run,$(T_EQUIV)/synth,0)
+	$(call equiv_reference,$(TOP),$(TOP_RTL),$(T_EQUIV_LIBS),$(SCAN_OUTPUTS),$(T_EQUIV)/layout)
+	$(call equiv_layout_netlist,$(TOP_LAST_DB),$(T_EQUIV)/layout/layout.v)
+	$(call equiv_netlist,$(T_EQUIV)/layout/layout.v,$(SCAN_OUTPUTS),$(T_EQUIV)/layout)
+	$(call equiv_job,$(T_EQUIV)/layout,$(TOP),$(T_EQUIV_LIBS),clk_core clk_fabric,$(SCAN_HOLD),$(T_REPORTS)/synth/stages,$(EQUIV_BUDGET_TOP))
+	$(call equiv_run,$(T_EQUIV)/layout,0)
+
+# Each job of a level once more, after its proof, on a copy of its netlist
+# with one gate changed. These pass only when the check finds the difference.
+equiv-partition-fault:
+	$(call equiv_fault,$(P_EQUIV)/synth,$(EQUIV_FAULT_CELL),$(EQUIV_FAULT_INTO))
+	$(call equiv_fault,$(P_EQUIV)/layout,$(EQUIV_FAULT_CELL),$(EQUIV_FAULT_INTO))
+
+equiv-top-fault:
+	$(call equiv_fault,$(T_EQUIV)/synth,$(EQUIV_FAULT_CELL),$(EQUIV_FAULT_INTO))
+	$(call equiv_fault,$(T_EQUIV)/layout,$(EQUIV_FAULT_CELL),$(EQUIV_FAULT_INTO))
+
+# continuous integration: the README's test command. Sign-off's function
+# checks at both levels, the flow at full size as far as CI takes it, the
+# early sign-off checks on each level's placed DEF, the floorplan and scan
+# targets, and equivalence of the last netlists to the RTL.
+CHECK = $(BUILD)/check
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_LEF)/fakeregfile_128x64.lef
+
+.PHONY: check check-lock check-function check-flow check-early check-floorplan
+check: check-lock check-function check-flow check-early check-floorplan equiv-partition equiv-top
+	@echo "check: every step passed"
+
+check-lock:
+	cd $(ROOT) && signoff lock
+
+check-function:
+	cd $(ROOT) && signoff run signoff/cpr_top.toml --only lock,design,bench,mutants --out $(CHECK)/top_function
+	cd $(ROOT) && signoff run signoff/cpr_partition.toml --only lock,design,bench,mutants --out $(CHECK)/partition_function
+
+check-flow: place-partition abstract-partition place-top
+
+check-early: check-flow
+	cd $(ROOT) && signoff run signoff/cpr_partition.toml --early $(PARTITION_BUILD)/placed.def --out $(CHECK)/partition_early
+	cd $(ROOT) && signoff run signoff/cpr_top.toml --early $(TOP_BUILD)/placed.def --out $(CHECK)/top_early
+
+check-floorplan: check-flow
+	python3 $(ROOT)/scripts/check_floorplan.py --level partition --def $(PARTITION_BUILD)/placed.def \
+	  --config $(PARTITION_CONFIG) $(CHECK_LEFS)
+	python3 $(ROOT)/scripts/check_floorplan.py --level top --def $(TOP_BUILD)/placed.def \
+	  --config $(TOP_CONFIG) $(CHECK_LEFS) $(T_VIEW_LEF)
+	bash $(ROOT)/tests/floorplan_check_selftest.sh

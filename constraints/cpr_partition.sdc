@@ -77,12 +77,14 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max $output_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
-# scan_en reaches every scan flop and clock gate through its own tree
-set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-
-# both sign-off modes hold scan_en constant, so no mode that is signed off has
-# a setup path from it. the flow keeps its hold paths, which shift needs.
-if {$mode eq "flow"} {
-    set_false_path -setup -from [get_ports scan_en]
+# scan_en reaches every scan flop and clock gate through its own tree. the
+# tester sets it a whole shift period (10 ns) ahead of the edge that uses it,
+# while the flow times it against the functional clock, so its arrival is put
+# that far ahead. both sign-off modes hold it constant.
+# the flow gets the latest arrival alone, because its timer swaps a -max that
+# lies below the -min, and would then time setup from the clock edge and hold
+# from 10 ns ahead of it.
+set_input_delay {*}$core_outside -max [expr {$core_period - 10000.0}] [get_ports scan_en]
+if {$mode ne "flow"} {
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 }

@@ -106,7 +106,14 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports scan_out[4]]
 # tree. the tester sets it a whole shift period (10 ns) ahead of the edge that
 # uses it, while the flow times it against the functional clocks, so its
 # arrival is put that far ahead. both sign-off modes hold it constant.
+# the flow gets the latest arrival alone, because its timer swaps a -max that
+# lies below the -min, and would then time setup from the clock edge and hold
+# from 10 ns ahead of it.
 set_input_delay {*}$core_outside -max [expr {$core_period - 10000.0}] [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+if {$mode ne "flow"} {
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+}
 set_input_delay {*}$fabric_outside -max [expr {$fabric_period - 10000.0}] -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+if {$mode ne "flow"} {
+    set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+}

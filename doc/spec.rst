@@ -535,8 +535,9 @@ came before.
 
 Modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high by case
 analysis, both clocks at 10 ns). The flow's own constraints leave ``scan_en``
-free, so that shift paths through gated clocks get hold repair; only the
-sign-off modes hold it by case analysis. Scan is mux-D with the kit's
+free, so that shift paths through gated clocks get hold repair, and give it an
+arrival a whole shift period ahead of the edge that uses it, as the tester
+drives it; only the sign-off modes hold it by case analysis. Scan is mux-D with the kit's
 ``SDFHx*`` flip-flops, which have an inverted output only, so chains invert.
 They are swapped in after the floorplan and stitched by location after global
 placement. Each partition has four chains; the top has four ``clk_core``

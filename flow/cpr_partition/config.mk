@@ -13,7 +13,9 @@ export MAX_ROUTING_LAYER = M5
 # Height over width is that of the die plan, two rows of four partitions in
 # the west three quarters of a die twice as wide as tall (73 x 114 um there).
 # The pins and the SRAM only bound it.
-export OUTLINE_UTILIZATION = 64
+# Repair at placement adds about 2% to the synthesized area, so the outline
+# is sized at 63% of it to put the placed partition at the 64% target.
+export OUTLINE_UTILIZATION = 63
 export OUTLINE_ASPECT = 1.56
 export CORE_MARGIN = 1.08
 export PINS_SOUTH = {nb_prev_res_i* nb_prev_res_o*} {smp_*} {bc_*} {clk_core rst_core_n} {cfg_*} {res_*} {scan_*} {nb_next_res_o* nb_next_res_i*}
@@ -40,3 +42,33 @@ export SCAN_OUT = scan_out
 
 # placement
 export PLACE_DENSITY = 0.70
+
+# clock tree
+# Port registers that lie far from their pins are moved to them first
+# (tree_prepare.tcl), all but those of the clock and the scan enable, which
+# reach every register.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_prepare.tcl
+export PORT_REGISTERS_REACH = 20
+export PORT_REGISTERS_SKIP = clk_core scan_en
+
+# A BUFx12 trunk of the generated clock buffers, on a skew bound: unbounded,
+# the builder spends skew on data paths. Timing repair waits for the tree
+# step's own hook, which first hangs the SRAM's clock pins on the register
+# tree and reads the constraints again for the port budgets.
+export CTS_TRUNK_BUFFER = BUFx12f_ASAP7_75t_$(CLOCK_TREE_VT)
+export CTS_MAX_SKEW = 30
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_TRUNK_BUFFER) -tree_buf $(CTS_TRUNK_BUFFER) \
+  -max_skew $(CTS_MAX_SKEW)
+export MACRO_CLOCK_BUFFER = $(CTS_TRUNK_BUFFER)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_repair.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# global route
+# The flow's own repair after global routing would pick any buffer for hold,
+# so route_repair.tcl repairs in its place.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_figures.tcl

@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set property [odb::dbStringProperty_find $block macro_clock_pins]
+set hung [dict create]
 if {$property eq "NULL"} {
   error "no macro clock pins were held before the clock tree"
 }
@@ -55,8 +56,49 @@ foreach entry [$property getValue] {
   if {$best eq ""} {
     error "no ungated register on $root for $inst_name/$pin_name"
   }
-  $iterm connect $best
+  dict lappend hung [$best getName] $iterm
   puts [format "clock tree: %s/%s on %s, %.1f um from its register" $inst_name $pin_name [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 }
 odb::dbProperty_destroy $property
+
+# A macro's clock pin loads a leaf far more than a register does (25 fF on
+# the SRAM), so each leaf that takes macro pins gets a second driver, fed from
+# the same net as its own, which drives the macro pins alone from beside them:
+# a MACRO_CLOCK_BUFFER, or else a copy of the leaf's driver.
+set core [$block getCoreArea]
+foreach {leaf_name iterms} $hung {
+  set leaf [$block findNet $leaf_name]
+  set driver [[$leaf getFirstOutput] getInst]
+  set master [$driver getMaster]
+  if {[info exists ::env(MACRO_CLOCK_BUFFER)]} {
+    set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+    if {$master eq "NULL"} {
+      error "no cell $::env(MACRO_CLOCK_BUFFER) for the macro clock pins"
+    }
+  }
+  set twin [odb::dbInst_create $block $master "${leaf_name}_macro_driver"]
+  set twin_net [odb::dbNet_create $block "${leaf_name}_macro"]
+  $twin_net setSigType CLOCK
+  foreach pin [$driver getITerms] {
+    if {[$pin isInputSignal]} {
+      set feed [$pin getNet]
+    }
+  }
+  foreach pin [$twin getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $feed
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $twin_net
+    }
+  }
+  foreach iterm $iterms {
+    $iterm connect $twin_net
+  }
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set x [expr {min(max($x - [$master getWidth], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  puts "clock tree: [llength $iterms] macro clock pins driven by [$twin getName] ([$master getName])"
+}

@@ -19,6 +19,56 @@ proc net_of {iterm name} {
   return $net
 }
 
+# A chain starts at its scan_in port, or at the pin that SCAN_HEADS names for
+# it, such as the scan output of a block whose chain it goes on with.
+proc chain_head {chain} {
+  set block [ord::get_db_block]
+  if {[info exists ::env(SCAN_HEADS)]} {
+    foreach entry $::env(SCAN_HEADS) {
+      lassign $entry number inst_name pin_name
+      if {$number != $chain} continue
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "no instance $inst_name for the head of chain $chain"
+      }
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        error "no pin $inst_name/$pin_name for the head of chain $chain"
+      }
+      return [net_of $iterm "scan_head$chain"]
+    }
+  }
+  set scan_in [$block findBTerm "$::env(SCAN_IN)\[$chain\]"]
+  if {$scan_in eq "NULL"} {
+    error "no port $::env(SCAN_IN)\[$chain\] for chain $chain"
+  }
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$scan_in getName]]
+    $scan_in connect $net
+  }
+  return $net
+}
+
+# where the head net is driven, in um
+proc source_location {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "the head net [$net getName] has no driver"
+  }
+  lassign [$driver getAvgXY] found x y
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
 proc ends_on {order patterns} {
   set name [[lindex $order end] getName]
   foreach pattern $patterns {
@@ -86,6 +136,23 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     set half [expr {[llength $members] / 2}]
     set order [concat [serpentine [lrange $members 0 [expr {$half - 1}]] $band 1] \
                       [serpentine [lrange $members $half end] $band 0]]
+
+    set scan_out [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
+    if {$scan_out eq "NULL"} {
+      error "no port $::env(SCAN_OUT)\[$chain\] for chain $chain"
+    }
+    set head [chain_head $chain]
+
+    # The chain runs the way that keeps its links to the head and to the
+    # scan_out port shorter, as these can lie far apart at a top.
+    set from [source_location $head]
+    lassign [$scan_out getFirstPinLocation] found pin_x pin_y
+    set to [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    set first [lrange [lindex $order 0] 1 2]
+    set last [lrange [lindex $order end] 1 2]
+    if {[distance $from $last] + [distance $first $to] < [distance $from $first] + [distance $last $to]} {
+      set order [lreverse $order]
+    }
     set order [lmap entry $order { lindex $entry 0 }]
 
     # A chain must not end on a synchronizer's first stage (SCAN_NOT_LAST).
@@ -99,19 +166,7 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       }
     }
 
-    set scan_in [$block findBTerm "$::env(SCAN_IN)\[$chain\]"]
-    set scan_out [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-      error "no ports $::env(SCAN_IN)\[$chain\] and $::env(SCAN_OUT)\[$chain\] for chain $chain"
-    }
-
-    # head
-    set net [$scan_in getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block [$scan_in getName]]
-      $scan_in connect $net
-    }
-    set previous $net
+    set previous $head
     set link 0
     foreach inst $order {
       [$inst findITerm $::env(SCAN_IN_PIN)] connect $previous
@@ -148,3 +203,6 @@ foreach {clock count} $::env(SCAN_CHAINS) {
 if {[dict size $by_clock] > 0} {
   error "scan registers on clocks without chains: [dict keys $by_clock]"
 }
+
+# the port buffers made here take their supply pins
+global_connect

@@ -1,0 +1,77 @@
+export DESIGN_NAME = cpr_top
+export DESIGN_NICKNAME = cpr_top
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+export TOP_SCRIPTS = $(FLOW_DIR)/cpr_top
+
+# the hardened partition, by the views of its own run
+export PARTITION_VIEWS ?= $(FLOW_DIR)/../build/cpr_partition
+export PARTITION_CELL = cpr_partition
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/$(PARTITION_CELL).lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/$(PARTITION_CELL)_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/$(PARTITION_CELL)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/$(PARTITION_CELL)_fast.lib
+
+export MAX_ROUTING_LAYER = M7
+
+# outline
+export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/outline.tcl
+export CORE_MARGIN = 1.08
+export CHANNEL_LIMIT = 12
+export NEIGHBOUR_PINS = nb_next_*
+
+# pins: symbols in on the west edge, out on the east below the keep-out,
+# AHB-Lite, clocks, resets and scan on the south under the west strip
+export IO_CONSTRAINTS = $(TOP_SCRIPTS)/pins.tcl
+export PINS_WEST = {in_valid in_sof} {in_x_i*} {in_x_q*} {in_y_i*} {in_y_q*}
+export PINS_EAST = {out_valid out_sof out_pilot*} {out_x_i*} {out_x_q*} {out_x_phase*} {out_y_i*} {out_y_q*} {out_y_phase*}
+export PINS_SOUTH_FABRIC = {clk_fabric rst_fabric_n scan_in?4? scan_out?4?} {ahb_*}
+export PINS_SOUTH_CORE = {clk_core rst_core_n scan_en scan_out?[0-3]?} {scan_in?[0-3]?}
+export PIN_LAYER_VERTICAL = M5
+export PIN_LAYER_HORIZONTAL = M4
+
+# partitions, keep-out and side channels
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/macro_place.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# Power grid: M1 and M2 rails, straps on M5 to M7 in the top's own regions and
+# over the partitions, and a mesh on M8 and M9 over the whole die. Bumps of
+# each rail stand BUMP_PITCH apart, and the M9 straps lie under them.
+export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/keepout_release.tcl
+export BUMP_PITCH = 50
+export PDN_STRAPS = {M5 0.12 0.072 5.4} {M6 0.288 0.096 5.4} {M7 0.544 0.256 10} {M8 1.6 3.4 10} {M9 1.6 3.4 10}
+# The grid's own via arrays onto M7 and M9 stand closer than the kit's cut
+# spacing allows, so their cuts are spread to these pitches.
+export PDN_CUT_PITCH = M7 0.078 M9 0.114
+export PDN_PIN_LAYERS = M9
+export PDN_MACRO_CONNECT = M5 M6
+
+# scan: four core chains through the partitions' chains of the same number,
+# which end at u_part_y1, and one fabric chain
+export SCAN_CHAINS = clk_core 4 clk_fabric 1
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_HEADS = {0 u_part_y1 scan_out[0]} {1 u_part_y1 scan_out[1]} {2 u_part_y1 scan_out[2]} {3 u_part_y1 scan_out[3]}
+export SCAN_NOT_LAST = *.stage1_q*
+
+# placement
+# Global placement keeps each unit in its region of the plan: the pilot path
+# in the west strip, with the configuration and status handshakes and the AHB
+# slave beside them, so that every crossing stays within the strip; the
+# output stage below the keep-out; the channel registers between the rows.
+# The top's own registers go by data flow (guides.tcl). The guides are fences
+# that other cells stay out of, so the port buffers are put in with them and
+# take guides too, and global placement adds no buffers. Once the guides go,
+# the port buffers move onto their pins, and repair buffers and sizes for
+# slew and then for setup.
+export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/guides.tcl
+export PLACE_GUIDES = strip {u_input.* u_extract_* u_smoother_* u_scheduler_* u_config.* u_status.* u_ahb.*} east {u_output.*}
+export GPL_KEEP_OVERFLOW = 0
+export DONT_BUFFER_PORTS = 1
+export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/release_guides.tcl
+export POST_RESIZE_TCL = $(TOP_SCRIPTS)/place_repair.tcl
