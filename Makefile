@@ -231,7 +231,7 @@ $(TOP_PICTURE): $(T_RESULTS)/3_place.odb $(ROOT)/scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) OPENROAD_EXE=$(PICTURE_EXE) run RUN_SCRIPT=$(ROOT)/scripts/layout_picture.tcl \
 	  RUN_LOG_NAME_STEM=picture PICTURE_LEFS='$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
-	  PICTURE_DEF=$(T_RESULTS)/3_place.def PICTURE_FILE=$@ PICTURE_WIDTH=2400 > $(TOP_BUILD)/picture.log 2>&1 \
+	  PICTURE_DEF=$(T_RESULTS)/3_place.def PICTURE_FILE=$@ PICTURE_WIDTH=800 > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 
 .PHONY: picture-top
@@ -348,7 +348,7 @@ picture-partition: $(PICTURE)
 # its pins. Two clocks there leave glitches and crossings unchecked.
 include $(TOOLS_DIR)/equiv.mk
 
-PARTITION_LAST_DB ?= $(P_RESULTS)/3_place.odb
+PARTITION_LAST_DB ?= $(P_RESULTS)/6_final.odb
 TOP_LAST_DB ?= $(T_RESULTS)/3_place.odb
 SCAN_HOLD = scan_en=0
 SCAN_OUTPUTS = scan_out
@@ -395,16 +395,19 @@ equiv-top-fault:
 	$(call equiv_fault,$(T_EQUIV)/layout,$(EQUIV_FAULT_CELL),$(EQUIV_FAULT_INTO))
 
 # continuous integration: the README's test command. Sign-off's function
-# checks at both levels, the flow at full size as far as CI takes it, the
-# early sign-off checks on each level's placed DEF, the floorplan and scan
-# targets, and equivalence of the last netlists to the RTL.
+# checks at both levels, the flow at full size (the partition through
+# routing, which it has reached, the top through placement), the routed
+# partition held to zero router violations and no negative slack that
+# signoff/pending does not list, the early sign-off checks on each level's
+# placed DEF, the floorplan and scan targets, and equivalence of the last
+# netlists to the RTL.
 CHECK = $(BUILD)/check
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT_LEF)/fakeregfile_128x64.lef
 
-.PHONY: check check-lock check-function check-flow check-early check-floorplan
-check: check-lock check-function check-flow check-early check-floorplan equiv-partition equiv-top
+.PHONY: check check-lock check-function check-flow check-route check-early check-floorplan
+check: check-lock check-function check-flow check-route check-early check-floorplan equiv-partition equiv-top
 	@echo "check: every step passed"
 
 check-lock:
@@ -414,7 +417,12 @@ check-function:
 	cd $(ROOT) && signoff run signoff/cpr_top.toml --only lock,design,bench,mutants --out $(CHECK)/top_function
 	cd $(ROOT) && signoff run signoff/cpr_partition.toml --only lock,design,bench,mutants --out $(CHECK)/partition_function
 
-check-flow: place-partition abstract-partition place-top
+check-flow: final-partition views-partition place-top
+
+check-route: check-flow
+	python3 $(ROOT)/scripts/check_flow_result.py --level $(PARTITION) --figures $(P_REPORTS)/6_final_figures.rpt \
+	  --drc $(P_REPORTS)/5_route_drc.rpt --pending $(ROOT)/signoff/pending
+	bash $(ROOT)/tests/flow_result_selftest.sh
 
 check-early: check-flow
 	cd $(ROOT) && signoff run signoff/cpr_partition.toml --early $(PARTITION_BUILD)/placed.def --out $(CHECK)/partition_early
