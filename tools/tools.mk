@@ -26,6 +26,9 @@ endef
 # the flow's stages run on laypnr, which takes OpenROAD's commands and scripts
 FLOW_TOOL = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 
+# laypnr's own settings that the top's layout hooks source
+TOP_FLOW_TOOL = TOOL_SETTINGS_TCL=$(TOOLS_DIR)/layout_top.tcl
+
 # $(call write_def,database,def)
 define write_def
 ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit $(FLOW_HOME)/scripts/write_def.tcl \
