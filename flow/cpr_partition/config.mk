@@ -62,13 +62,20 @@ export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_TRUNK_BUFFER) -tre
 export MACRO_CLOCK_BUFFER = $(CTS_TRUNK_BUFFER)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_repair.tcl
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # global route
 # The flow's own repair after global routing would pick any buffer for hold,
 # so route_repair.tcl repairs in its place.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+
+# hold ECO on the routed database
+# The router's extraction read fast-corner hold up to 1.4 ps better than
+# sign-off's on port paths, whose setup slack at the slow corner (12 to 25 ps)
+# has no room for a whole hold buffer more (run r08).
+export ECO_HOLD_MARGIN = 3
+export ECO_SETUP_MARGIN = 2
 
 # final report
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_figures.tcl

@@ -3,11 +3,9 @@
 # Port paths fit hold and setup only narrowly, so hold is first met at 0 and
 # may take setup slack, which setup repair then wins back by sizing.
 #
-# The hold margin is kept on inner paths alone. Paths from input ports are
-# timed against the budget's least input delay of 0, which already stands in
-# for the top's driving register, and in flat timing they gain that
-# register's clock-to-output. They leave the margin's pass by a false path
-# that lives only for that call.
+# The hold margin is kept on every path, port paths included: sign-off times
+# the partition's inputs against a least input delay of 0, and routing took
+# 2.2 ps from scan_in paths that had been repaired to 0 alone (run r07).
 proc repair_setup_then_hold {} {
   set channel [open $::env(HOLD_CELLS_FILE)]
   set hold_cells [split [string trim [read $channel]] \n]
@@ -28,12 +26,8 @@ proc repair_setup_then_hold {} {
   unset_dont_use $barred
   repair_timing_helper -setup
 
-  set inputs [all_inputs]
-  set_false_path -hold -from $inputs
   set_dont_use $barred
   repair_timing_helper -hold
-  unset_path_exceptions -hold -from $inputs
-  repair_timing_helper -hold -hold_margin 0
   unset_dont_use $barred
 }
 
