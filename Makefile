@@ -61,7 +61,7 @@ $(PARTITION_BUILD)/kit.mk: $(PARTITION_CONFIG) $(ROOT)/flow/common.mk
 -include $(PARTITION_BUILD)/kit.mk
 
 # cell lists
-LIST_SCRIPTS = $(wildcard $(ROOT)/scripts/*.tcl)
+LIST_SCRIPTS = $(addprefix $(ROOT)/scripts/,dont_use.tcl clock_buffers.tcl hold_cells.tcl slvt_cap.tcl liberty.tcl)
 $(P_KEYS)/lists: FORCE
 	$(call update_key,$@,$(LIST_SCRIPTS) $(P_WC_NLDM_LIB_FILES),$(P_DONT_USE_CELLS) $(P_SLVT_SHARE_LIMIT) $(P_CLOCK_TREE_VT) $(P_HOLD_VT))
 
@@ -227,15 +227,97 @@ place-top: $(T_RESULTS)/3_place.odb
 # layout picture of the placed top, drawn by OpenROAD from the DEF; at the
 # top's size the cells show only in an image about 2,400 pixels wide
 TOP_PICTURE = $(ROOT)/doc/images/$(TOP).png
-$(TOP_PICTURE): $(T_RESULTS)/3_place.odb $(ROOT)/scripts/layout_picture.tcl
+TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/$(TOP)/eco
+$(TOP_PICTURE): $(TOP_FINAL_RESULTS)/6_final.odb $(ROOT)/scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) OPENROAD_EXE=$(PICTURE_EXE) run RUN_SCRIPT=$(ROOT)/scripts/layout_picture.tcl \
 	  RUN_LOG_NAME_STEM=picture PICTURE_LEFS='$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
-	  PICTURE_DEF=$(T_RESULTS)/3_place.def PICTURE_FILE=$@ PICTURE_WIDTH=800 > $(TOP_BUILD)/picture.log 2>&1 \
+	  PICTURE_DEF=$(TOP_FINAL_RESULTS)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=800 > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 
 .PHONY: picture-top
 picture-top: $(TOP_PICTURE)
+
+# top back end
+# clock tree: port registers to their pins, one tree a clock, on which the
+# partitions' pins are balanced by the trees inside them, the constraints
+# read again for the port budgets, repair at both corners, the SLVT cap
+TOP_CTS_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,port_registers.tcl back_end.tcl vt_cap.tcl technology.tcl) \
+  $(addprefix $(ROOT)/flow/$(TOP)/,tree_prepare.tcl tree_repair.tcl balance.tcl) $(TOOLS_DIR)/layout_top.tcl
+$(T_KEYS)/cts: $(T_KEYS)/place FORCE
+	$(call update_key,$@,$(T_KEYS)/place $(TOP_CTS_SCRIPTS) $(P_LISTS)/clock_buffers.txt $(P_LISTS)/hold_cells.txt,)
+
+$(T_RESULTS)/4_cts.odb: $(T_KEYS)/cts $(T_RESULTS)/3_place.odb
+	$(TOP_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) $(TOP_FLOW_TOOL) TREE_SDC_FILE=$(TOP_SDC) do-cts
+	$(call write_def,$@,$(T_RESULTS)/4_cts.def)
+	cp $(T_RESULTS)/4_cts.def $(TOP_BUILD)/cts.def
+	@grep -E 'slack|cells' $(T_REPORTS)/4_cts_figures.rpt
+
+.PHONY: cts-top
+cts-top: $(T_RESULTS)/4_cts.odb
+
+# global route: repair on the routes' parasitics with the hold cells, the
+# SLVT cap; the router stops on any overflow
+TOP_GRT_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,route_repair.tcl back_end.tcl vt_cap.tcl) \
+  $(addprefix $(ROOT)/flow/$(TOP)/,route_repair.tcl balance.tcl)
+$(T_KEYS)/grt: $(T_KEYS)/cts FORCE
+	$(call update_key,$@,$(T_KEYS)/cts $(TOP_GRT_SCRIPTS),)
+
+$(T_RESULTS)/5_1_grt.odb: $(T_KEYS)/grt $(T_RESULTS)/4_cts.odb
+	$(TOP_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) $(TOP_FLOW_TOOL) TREE_SDC_FILE=$(TOP_SDC) do-5_1_grt
+	$(call write_def,$@,$(T_RESULTS)/5_1_grt.def)
+	cp $(T_RESULTS)/5_1_grt.def $(TOP_BUILD)/grt.def
+	@grep -E 'slack|cells' $(T_REPORTS)/5_1_grt_figures.rpt
+
+.PHONY: global-route-top
+global-route-top: $(T_RESULTS)/5_1_grt.odb
+
+# detailed route and filler cells
+$(T_KEYS)/route: $(T_KEYS)/grt FORCE
+	$(call update_key,$@,$(T_KEYS)/grt,)
+
+$(T_RESULTS)/5_route.odb: $(T_KEYS)/route $(T_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) $(TOP_FLOW_TOOL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$@,$(T_RESULTS)/5_route.def)
+	cp $(T_RESULTS)/5_route.def $(TOP_BUILD)/route.def
+	@test -f $(T_REPORTS)/5_route_drc.rpt
+	@echo "router violations: $$(grep -c '^violation type' $(T_REPORTS)/5_route_drc.rpt)"
+
+.PHONY: route-top
+route-top: $(T_RESULTS)/5_route.odb
+
+# hold ECO on the routed database, as at the partition
+T_ECO_RESULTS = $(TOP_FINAL_RESULTS)
+T_ECO_REPORTS = $(TOP_BUILD)/reports/asap7/$(TOP)/eco
+$(T_KEYS)/eco: $(T_KEYS)/route FORCE
+	$(call update_key,$@,$(T_KEYS)/route $(addprefix $(ROOT)/flow/scripts/,eco_hold.tcl eco_trim.tcl back_end.tcl vt_cap.tcl) $(TOP_SDC) $(TOP_CONFIG),)
+
+$(T_ECO_RESULTS)/5_route.odb: $(T_KEYS)/eco $(T_RESULTS)/5_route.odb
+	@mkdir -p $(T_ECO_RESULTS)
+	cp $(T_RESULTS)/5_route.odb $(T_ECO_RESULTS)/5_0_eco_in.odb
+	cp $(T_RESULTS)/5_route.sdc $(T_ECO_RESULTS)/5_0_eco_in.sdc
+	$(TOP_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) $(TOP_FLOW_TOOL) FLOW_VARIANT=eco TREE_SDC_FILE=$(TOP_SDC) \
+	  run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@grep -E '^eco' $(TOP_BUILD)/logs/asap7/$(TOP)/eco/5_4_eco.log
+	@echo "router violations: $$(grep -c '^violation type' $(T_ECO_REPORTS)/5_route_drc.rpt)"
+
+.PHONY: eco-top
+eco-top: $(T_ECO_RESULTS)/5_route.odb
+
+# extraction and final reports, and the GDS with the partition's own merged
+# in (from the folder of its views) and the SRAM as an empty cell
+T_VIEW_GDS = $(PARTITION_VIEWS)/final.gds
+$(T_KEYS)/final: $(T_KEYS)/eco FORCE
+	$(call update_key,$@,$(T_KEYS)/eco $(T_VIEW_GDS) \
+	  $(addprefix $(ROOT)/flow/$(TOP)/,final_report.tcl final_figures.tcl balance.tcl) $(ROOT)/flow/scripts/back_end.tcl,)
+
+$(T_ECO_RESULTS)/6_final.odb: $(T_KEYS)/final $(T_ECO_RESULTS)/5_route.odb
+	$(TOP_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) $(TOP_FLOW_TOOL) FLOW_VARIANT=eco TREE_SDC_FILE=$(TOP_SDC) do-finish do-gds
+	for kind in odb def gds v spef; do cp $(T_ECO_RESULTS)/6_final.$$kind $(TOP_BUILD)/final.$$kind; done
+	@grep -E 'slack|cells' $(T_ECO_REPORTS)/6_final_figures.rpt
+
+.PHONY: final-top
+final-top: $(T_ECO_RESULTS)/6_final.odb
 
 # The flow joins the lines of a list passed in a variable into one word, so
 # the back end passes each generated cell list as one line of names.
@@ -289,18 +371,37 @@ $(P_RESULTS)/5_route.odb: $(P_KEYS)/route $(P_RESULTS)/5_1_grt.odb
 .PHONY: route-partition
 route-partition: $(P_RESULTS)/5_route.odb
 
-# extraction and final reports, the GDS with the SRAM as an empty cell, and
-# the files that sign-off reads
-$(P_KEYS)/final: $(P_KEYS)/route FORCE
-	$(call update_key,$@,$(P_KEYS)/route $(addprefix $(ROOT)/flow/scripts/,final_figures.tcl back_end.tcl),)
+# hold ECO on the routed database: hold repaired with the hold cells to the
+# ECO's margin and with no loss of setup, the touched nets routed again
+P_ECO_RESULTS = $(PARTITION_BUILD)/results/asap7/$(PARTITION)/eco
+P_ECO_REPORTS = $(PARTITION_BUILD)/reports/asap7/$(PARTITION)/eco
+$(P_KEYS)/eco: $(P_KEYS)/route FORCE
+	$(call update_key,$@,$(P_KEYS)/route $(addprefix $(ROOT)/flow/scripts/,eco_hold.tcl eco_trim.tcl back_end.tcl vt_cap.tcl) $(PARTITION_SDC) $(PARTITION_CONFIG),)
 
-$(P_RESULTS)/6_final.odb: $(P_KEYS)/final $(P_RESULTS)/5_route.odb
-	$(PARTITION_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) do-finish do-gds
-	for kind in odb def gds v spef; do cp $(P_RESULTS)/6_final.$$kind $(PARTITION_BUILD)/final.$$kind; done
-	@grep -E 'slack|cells' $(P_REPORTS)/6_final_figures.rpt
+$(P_ECO_RESULTS)/5_route.odb: $(P_KEYS)/eco $(P_RESULTS)/5_route.odb
+	@mkdir -p $(P_ECO_RESULTS)
+	cp $(P_RESULTS)/5_route.odb $(P_ECO_RESULTS)/5_0_eco_in.odb
+	cp $(P_RESULTS)/5_route.sdc $(P_ECO_RESULTS)/5_0_eco_in.sdc
+	$(PARTITION_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) FLOW_VARIANT=eco TREE_SDC_FILE=$(PARTITION_SDC) \
+	  run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@grep -E '^eco' $(PARTITION_BUILD)/logs/asap7/$(PARTITION)/eco/5_4_eco.log
+	@echo "router violations: $$(grep -c '^violation type' $(P_ECO_REPORTS)/5_route_drc.rpt)"
+
+.PHONY: eco-partition
+eco-partition: $(P_ECO_RESULTS)/5_route.odb
+
+# extraction and final reports, the GDS with the SRAM as an empty cell, and
+# the files that sign-off reads, from the ECO's database
+$(P_KEYS)/final: $(P_KEYS)/eco FORCE
+	$(call update_key,$@,$(P_KEYS)/eco $(addprefix $(ROOT)/flow/scripts/,final_figures.tcl back_end.tcl),)
+
+$(P_ECO_RESULTS)/6_final.odb: $(P_KEYS)/final $(P_ECO_RESULTS)/5_route.odb
+	$(PARTITION_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) FLOW_VARIANT=eco do-finish do-gds
+	for kind in odb def gds v spef; do cp $(P_ECO_RESULTS)/6_final.$$kind $(PARTITION_BUILD)/final.$$kind; done
+	@grep -E 'slack|cells' $(P_ECO_REPORTS)/6_final_figures.rpt
 
 .PHONY: final-partition
-final-partition: $(P_RESULTS)/6_final.odb
+final-partition: $(P_ECO_RESULTS)/6_final.odb
 
 # hand-off views of the routed partition: the abstract, and one timing view
 # a corner from the extracted routing, each in a session of its own and from
@@ -308,16 +409,16 @@ final-partition: $(P_RESULTS)/6_final.odb
 ROUTED_VIEWS = $(P_VIEWS)/routed
 ROUTED_LIBS = $(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(PARTITION)_$(corner).lib)
 
-$(ROUTED_VIEWS)/$(PARTITION).lef: $(P_RESULTS)/6_final.odb $(ROOT)/flow/scripts/routed_views.tcl
+$(ROUTED_VIEWS)/$(PARTITION).lef: $(P_ECO_RESULTS)/6_final.odb $(ROOT)/flow/scripts/routed_views.tcl
 	@mkdir -p $(ROUTED_VIEWS)
 	$(PARTITION_FLOW) run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_views.tcl RUN_LOG_NAME_STEM=routed_view_lef \
-	  VIEW_ODB=$(P_RESULTS)/6_final.odb VIEW_LEF=$@.new > $(ROUTED_VIEWS)/lef.log 2>&1 || { tail -20 $(ROUTED_VIEWS)/lef.log; exit 1; }
+	  VIEW_ODB=$(P_ECO_RESULTS)/6_final.odb VIEW_LEF=$@.new > $(ROUTED_VIEWS)/lef.log 2>&1 || { tail -20 $(ROUTED_VIEWS)/lef.log; exit 1; }
 	mv $@.new $@
 
-$(ROUTED_VIEWS)/$(PARTITION)_%.lib: $(P_RESULTS)/6_final.odb $(P_VIEWS)/$(PARTITION).sdc $(ROOT)/flow/scripts/routed_views.tcl
+$(ROUTED_VIEWS)/$(PARTITION)_%.lib: $(P_ECO_RESULTS)/6_final.odb $(P_VIEWS)/$(PARTITION).sdc $(ROOT)/flow/scripts/routed_views.tcl
 	@mkdir -p $(ROUTED_VIEWS)
 	$(PARTITION_FLOW) run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_views.tcl RUN_LOG_NAME_STEM=routed_view_$* \
-	  VIEW_ODB=$(P_RESULTS)/6_final.odb VIEW_SPEF=$(P_RESULTS)/6_final.spef VIEW_SDC=$(P_VIEWS)/$(PARTITION).sdc \
+	  VIEW_ODB=$(P_ECO_RESULTS)/6_final.odb VIEW_SPEF=$(P_ECO_RESULTS)/6_final.spef VIEW_SDC=$(P_VIEWS)/$(PARTITION).sdc \
 	  VIEW_CORNER=$* VIEW_LIB_FILES='$(VIEW_LIBS_$*)' VIEW_LIB=$@.new > $(ROUTED_VIEWS)/$*.log 2>&1 \
 	  || { tail -20 $(ROUTED_VIEWS)/$*.log; exit 1; }
 	@grep -Eq 'cell *\( *"?$(PARTITION)"? *\)' $@.new || { echo "$@.new: no cell $(PARTITION)"; exit 1; }
@@ -332,11 +433,11 @@ views-partition: $(ROUTED_VIEWS)/$(PARTITION).lef $(ROUTED_LIBS)
 # layout picture of the routed partition, drawn by OpenROAD from the DEF
 PICTURE = $(ROOT)/doc/images/$(PARTITION).png
 PICTURE_EXE ?= openroad
-$(PICTURE): $(P_RESULTS)/6_final.odb $(ROOT)/scripts/layout_picture.tcl
+$(PICTURE): $(P_ECO_RESULTS)/6_final.odb $(ROOT)/scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen $(PARTITION_FLOW) OPENROAD_EXE=$(PICTURE_EXE) run RUN_SCRIPT=$(ROOT)/scripts/layout_picture.tcl \
 	  RUN_LOG_NAME_STEM=picture PICTURE_LEFS='$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
-	  PICTURE_DEF=$(P_RESULTS)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=320 > $(PARTITION_BUILD)/picture.log 2>&1 \
+	  PICTURE_DEF=$(P_ECO_RESULTS)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=320 > $(PARTITION_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(PARTITION_BUILD)/picture.log; exit 1; }
 
 .PHONY: picture-partition
@@ -348,8 +449,8 @@ picture-partition: $(PICTURE)
 # its pins. Two clocks there leave glitches and crossings unchecked.
 include $(TOOLS_DIR)/equiv.mk
 
-PARTITION_LAST_DB ?= $(P_RESULTS)/6_final.odb
-TOP_LAST_DB ?= $(T_RESULTS)/3_place.odb
+PARTITION_LAST_DB ?= $(P_ECO_RESULTS)/6_final.odb
+TOP_LAST_DB ?= $(T_ECO_RESULTS)/6_final.odb
 SCAN_HOLD = scan_en=0
 SCAN_OUTPUTS = scan_out
 EQUIV_BUDGET_PARTITION ?= 600
@@ -395,12 +496,11 @@ equiv-top-fault:
 	$(call equiv_fault,$(T_EQUIV)/layout,$(EQUIV_FAULT_CELL),$(EQUIV_FAULT_INTO))
 
 # continuous integration: the README's test command. Sign-off's function
-# checks at both levels, the flow at full size (the partition through
-# routing, which it has reached, the top through placement), the routed
-# partition held to zero router violations and no negative slack that
-# signoff/pending does not list, the early sign-off checks on each level's
-# placed DEF, the floorplan and scan targets, and equivalence of the last
-# netlists to the RTL.
+# checks at both levels, the flow at full size through detailed routing and
+# the hold ECO at both levels, each routed level held to zero router
+# violations and no negative slack that signoff/pending does not list, the
+# early sign-off checks on each level's placed DEF, the floorplan and scan
+# targets, and equivalence of the routed netlists to the RTL.
 CHECK = $(BUILD)/check
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -417,11 +517,13 @@ check-function:
 	cd $(ROOT) && signoff run signoff/cpr_top.toml --only lock,design,bench,mutants --out $(CHECK)/top_function
 	cd $(ROOT) && signoff run signoff/cpr_partition.toml --only lock,design,bench,mutants --out $(CHECK)/partition_function
 
-check-flow: final-partition views-partition place-top
+check-flow: final-partition views-partition final-top
 
 check-route: check-flow
-	python3 $(ROOT)/scripts/check_flow_result.py --level $(PARTITION) --figures $(P_REPORTS)/6_final_figures.rpt \
-	  --drc $(P_REPORTS)/5_route_drc.rpt --pending $(ROOT)/signoff/pending
+	python3 $(ROOT)/scripts/check_flow_result.py --level $(PARTITION) --figures $(P_ECO_REPORTS)/6_final_figures.rpt \
+	  --drc $(P_ECO_REPORTS)/5_route_drc.rpt --pending $(ROOT)/signoff/pending
+	python3 $(ROOT)/scripts/check_flow_result.py --level $(TOP) --figures $(T_ECO_REPORTS)/6_final_figures.rpt \
+	  --drc $(T_ECO_REPORTS)/5_route_drc.rpt --pending $(ROOT)/signoff/pending
 	bash $(ROOT)/tests/flow_result_selftest.sh
 
 check-early: check-flow
@@ -434,3 +536,35 @@ check-floorplan: check-flow
 	python3 $(ROOT)/scripts/check_floorplan.py --level top --def $(TOP_BUILD)/placed.def \
 	  --config $(TOP_CONFIG) $(CHECK_LEFS) $(T_VIEW_LEF)
 	bash $(ROOT)/tests/floorplan_check_selftest.sh
+
+# feed points of the top's drop check, at the bumps: the committed file must
+# equal the one made from the routed top
+BUMP_PAD = 16
+TOP_POWER_SOURCES = $(ROOT)/signoff/$(TOP).power.toml
+.PHONY: power-sources
+power-sources: final-top
+	python3 $(ROOT)/scripts/bump_sources.py --def $(TOP_BUILD)/final.def \
+	  --pitch $$(sed -n 's/^export BUMP_PITCH = //p' $(TOP_CONFIG)) --pad $(BUMP_PAD) --out $(TOP_BUILD)/power.toml
+	cmp $(TOP_BUILD)/power.toml $(TOP_POWER_SOURCES) \
+	  || { echo "$(TOP_POWER_SOURCES) differs from the routed top's feed points in $(TOP_BUILD)/power.toml"; exit 1; }
+
+# sign-off: both levels rebuilt to GDS from this checkout, ECOs included, a
+# whole run of the sign-off command at each level, the partition first, and
+# the project's own checks. Each failure is open work; make -k runs the rest.
+.PHONY: signoff signoff-partition signoff-top signoff-own
+signoff: signoff-partition signoff-top signoff-own
+
+signoff-partition: final-partition views-partition
+	cd $(ROOT) && signoff run signoff/$(PARTITION).toml
+
+signoff-top: signoff-partition power-sources
+	cd $(ROOT) && signoff run signoff/$(TOP).toml
+
+signoff-own: check-floorplan scan-shift-partition scan-shift-top reset-sim-partition reset-sim-top \
+  sim-selftest-partition sim-selftest-top flat-timing correlation correlation-selftest
+
+# gate-level simulation of the layout netlists
+include $(TOOLS_DIR)/sim.mk
+
+# pre-route parasitics and stage margins against extraction and sign-off
+include $(ROOT)/flow/correlation.mk

@@ -440,7 +440,11 @@ The fabric domain is in reset at every edge where ``rst_fabric_n`` is low. The
 address phase detector and the two ERROR response registers have no reset, so
 that they work while the domain is in reset. While
 no data phase is open, also during the reset, ``ahb_hreadyout`` is high and
-``ahb_hresp`` low.
+``ahb_hresp`` low. At power-up those registers start unknown, and the
+response is defined from the third rising edge of ``clk_fabric`` with
+``rst_fabric_n`` low, which the shortest reset of four cycles covers. The
+gate-level reset simulation shows the response unknown for the first two
+edges.
 
 Configuration handshake
 -----------------------

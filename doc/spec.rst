@@ -562,3 +562,88 @@ macro before any logic, because the macro's 218 ps clock-to-output carries a
 has the wrong ports, so the project has its own. The platform has no GDS for
 it, so the macro is a black box in LVS, and power figures that include it are
 estimates.
+
+Port budgets
+------------
+
+Every budget counts from the registers' mean clock arrival, against
+``T = 689.655`` ps. The top's ports take the specification's figures: 275 ps
+of input delay on ``in_*``, 310 ps of output delay on ``out_*``, 1.25 ns each
+way on ``ahb_*``, a ``BUFx2`` driver and 5 fF of load. The resets take the
+budget of their clock's data inputs (275 ps and 1.25 ns), and the scan ports
+40% of their chain clock's period, since a chain can end inside a partition.
+
+Every partition port is registered at its pin, so the partition's share of a
+path is one register and its port buffer, and the top takes the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the partition
+     - Inside
+     - Reason
+   * - inputs (``smp_``, ``bc_``, ``cfg_``, ``nb_*_i``, reset, ``scan_in``)
+     - 70%, 482.8 ps
+     - 206.9 ps
+     - the port buffer, the wire to the register and its setup, with the
+       20 ps uncertainty
+   * - outputs (``res_``, ``nb_*_o``, ``scan_out``)
+     - 60%, 413.8 ps
+     - 275.9 ps
+     - the register's clock-to-output (about 146 ps at SS into 10 fF), the
+       polarity inverter of the scan register's inverted output and the port
+       buffer
+   * - ``scan_en``
+     - none
+     - the whole period
+     - held constant in both sign-off modes
+
+A neighbor link, partition to partition across a channel, is left with 30% of
+the period for its wire, which a 12 um channel needs only a fraction of.
+
+Floorplan
+---------
+
+The partition's core is sized from its synthesized cell area after the scan
+swap, with the SRAM, at 63%: repair at placement adds about 2%, which brings
+the placed partition to the 64% target. Its height is 1.56 times its width,
+the shape at which two rows of partitions and the west strip fill the west
+three quarters of a die twice as wide as tall. With a core margin of 1.08 um
+the partition is 95.958 x 148.5 um (placed run r07). Its pins lie on the south
+edge on M5, ``nb_prev_`` westmost and ``nb_next_`` eastmost, and the SRAM
+stands at R0 flush with the north-east corner, its pins facing west to the
+logic, with room in front of them for five hold buffers an input.
+
+The die follows from the partitions. Its height is two partitions, the
+channel between the rows and the core margins:
+``H = 2 x 148.5 + 7.56 + 2 x 1.08 = 306.72`` um, and ``W = 2H = 613.44`` um, an
+area of 188,155 um2. The keep-out in the north-east corner is
+``W/4 x H/3 = 153.36 x 102.24`` um, with placement and routing blockages on M1
+to M7. The channel between the rows is 7.56 um: a 1 um halo on each side and
+six rows of channel registers (about 1,350 registers of the top, at 70%
+density along 387 um), with the 128 neighbor wires on M4 and M6 crossing it.
+The channels between the columns are 2 um, halos only, since no cell and no
+wire below M6 runs along them. Both are within the 12 um that the
+requirements allow. The west strip, 68 um wide, holds the input stage, the
+pilot extractors, the smoothers, the schedulers, the configuration and status
+crossings and the AHB slave, so that the crossings stay short; the region
+below the keep-out holds the output stage. North-row partitions are placed R0
+and south-row ones R180, so that every pin faces the middle channel.
+
+Power
+-----
+
+Partitions use M1 to M5, with M1 and M2 rails and M5 straps at a 5.4 um pitch
+that carry the supply pins. The top has rails in its own regions, straps on
+M5 to M7, and a mesh of 1.6 um straps on M8 and M9 at a 10 um pitch over the
+whole die, keep-out included, which reaches the partitions' M5 pins through
+M6 and M7. The 3% static drop of each rail is shared as 1% inside a
+partition, from its M5 pins, and 2% at the top, from the bumps. The bumps of
+each rail stand 50 um apart, 16 um pads with the M9 straps under them: with
+25 mW a partition the top's estimate gave 0.87% at that pitch and 3.97% at
+100 um. VDD bumps lie on the 50 um grid, 25 um in from the die's lower left
+corner, and VSS bumps 25 um east of them. The top's drop check is fed at each
+bump, on every M9 strap of its rail under the pad, at the pad's middle and at
+both of its edges. The top's drop check counts each partition's own power, SRAM
+included, from the partition's sign-off run.

@@ -1,4 +1,4 @@
-include = "signoff/cpr_top.limits.toml"
+include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.power.toml"]
 design = "designs/cpr_top.json"
 
 [vars]

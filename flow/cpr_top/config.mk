@@ -75,3 +75,39 @@ export GPL_KEEP_OVERFLOW = 0
 export DONT_BUFFER_PORTS = 1
 export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/release_guides.tcl
 export POST_RESIZE_TCL = $(TOP_SCRIPTS)/place_repair.tcl
+
+# clock tree
+# Port registers that lie far from their pins are moved to them first, all
+# but those of the clocks and the scan enable, which reach every register.
+# The partitions' clock pins stay on the tree. Their views
+# give the tree inside them as min and max clock tree paths, which the
+# builder balances against the top's registers, so that a partition's pin is
+# clocked that much earlier than the registers around it.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/tree_prepare.tcl
+export PORT_REGISTERS_REACH = 20
+export PORT_REGISTERS_SKIP = clk_core clk_fabric scan_en
+export CTS_TRUNK_BUFFER = BUFx12f_ASAP7_75t_$(CLOCK_TREE_VT)
+export CTS_MAX_SKEW = 30
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_TRUNK_BUFFER) -tree_buf $(CTS_TRUNK_BUFFER) \
+  -max_skew $(CTS_MAX_SKEW)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/tree_repair.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# global route
+# The flow's own repair after global routing would take any buffer for hold,
+# so the top's hook reads the constraints again for the port budgets and
+# repairs as after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/route_repair.tcl
+
+# hold ECO on the routed database, with the partition's margins
+export ECO_HOLD_MARGIN = 3
+export ECO_SETUP_MARGIN = 2
+
+# final report and GDS: the partition's own GDS, from the folder of its
+# views, is merged in; the SRAM inside it is an empty cell
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/final_figures.tcl
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/final.gds
+export GDS_ALLOW_EMPTY = fake.*
