@@ -568,3 +568,6 @@ include $(TOOLS_DIR)/sim.mk
 
 # pre-route parasitics and stage margins against extraction and sign-off
 include $(ROOT)/flow/correlation.mk
+
+# flat timing across the hierarchy
+include $(ROOT)/flow/flat_timing.mk

@@ -98,8 +98,10 @@ runs are named by their ``+test`` plusarg.
      - medium
      - The top's drop analysis takes each partition's own power from the
        partition's sign-off run (the partition's SRAM included), which is
-       the sign-off command's default for a hardened block; the mesh and the
-       bump pitch are sized for that total.
+       the sign-off command's default for a hardened block, and is fed at the
+       bumps. Measured, a partition takes 48.5 mW, twice the planning figure,
+       and the first mesh dropped 5.0% at the top (run r09); the mesh was
+       widened (run r10).
      - top sign-off ``ir`` check
    * - S3
      - Configuration was locked from a commit until the first superframe, so

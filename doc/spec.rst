@@ -636,14 +636,22 @@ Power
 
 Partitions use M1 to M5, with M1 and M2 rails and M5 straps at a 5.4 um pitch
 that carry the supply pins. The top has rails in its own regions, straps on
-M5 to M7, and a mesh of 1.6 um straps on M8 and M9 at a 10 um pitch over the
-whole die, keep-out included, which reaches the partitions' M5 pins through
-M6 and M7. The 3% static drop of each rail is shared as 1% inside a
-partition, from its M5 pins, and 2% at the top, from the bumps. The bumps of
-each rail stand 50 um apart, 16 um pads with the M9 straps under them: with
-25 mW a partition the top's estimate gave 0.87% at that pitch and 3.97% at
-100 um. VDD bumps lie on the 50 um grid, 25 um in from the die's lower left
+M5 to M7 (M6 straps 0.576 um wide at a 5.4 um pitch, which cross the
+partitions' M5 pins), and a mesh of 1.5 um straps on M8 and M9 at a 5 um
+pitch over the whole die, keep-out included, which reaches the partitions'
+M5 pins through M6 and M7. The 3% static drop of each rail is shared as 1%
+inside a partition, from its M5 pins, and 2% at the top, from the bumps. The
+bumps of each rail stand 50 um apart, 16 um pads with the M9 straps under
+them. VDD bumps lie on the 50 um grid, 25 um in from the die's lower left
 corner, and VSS bumps 25 um east of them. The top's drop check is fed at each
 bump, on every M9 strap of its rail under the pad, at the pad's middle and at
-both of its edges. The top's drop check counts each partition's own power, SRAM
+both of its edges.
+
+A partition takes 48.5 mW on the sustained workload (its sign-off run, r08),
+about twice the planning figure of 25 mW, so the whole die takes about
+0.45 W. With the first mesh (1.6 um straps at a 10 um pitch on M8 and M9,
+M6 straps 0.288 um wide) the top dropped 5.0% (run r09), most of it in the
+vias between the top's M6 and a partition's M5 pins, where the drop check
+feeds each pin's current; the wider M6 straps put more cuts in each of those
+vias. The top's drop check counts each partition's own power, SRAM
 included, from the partition's sign-off run.

@@ -5,3 +5,8 @@ r03,cpr_top,503a468 with the fabric side before bbacadc,placement (ideal clocks)
 r04,cpr_partition,"f9c7592 with the Makefile's list fix",placement (ideal clocks),-39.44,-114.58,n/a (ideal clocks),n/a,n/a,,,r04_partition_dont_use.rst
 r05,cpr_partition,"f9c7592 with scan registers sizable in layout",placement (ideal clocks),-26.08,-263.69,n/a (ideal clocks),n/a,n/a,,52161,r04_partition_dont_use.rst
 r06,cpr_top,"f9c7592 with the top flow of cfa0484",placement (ideal clocks),18.3,0,n/a (ideal clocks),n/a,n/a,,88977,r06_top_placement.rst
+r07,cpr_partition,"5ac4f05",final (routed),-0.76,-1.10,-1.89 (FF),0,0,9113,52175,r07_partition_routed.rst
+r07,cpr_top,"5ac4f05 on r07's partition views",placement (ideal clocks),0.00,0,n/a (ideal clocks),n/a,n/a,,,r07_partition_routed.rst
+r08,cpr_partition,"5ac4f05 with the hold margin on every path and the hold ECO",final (routed after the hold ECO),2.17,0,2.89 (FF),"3 tracks over the adjusted capacity on 3 gcell edges, none short",0,9134,52261,r08_partition_hold_eco.rst
+r09,cpr_top,"5ac4f05 with the top back end, on r08's partition views",final (routed after the hold ECO),10.76,0,6.93 (FF),"387 tracks over the adjusted capacity on 364 gcell edges, none short",0,128854 (partitions included),94703,r09_top_routed.rst
+r10,cpr_top,"c980a2d with the widened mesh (M6 0.576 um, M8 and M9 1.5 um at 5 um), on r08's partition views",final (routed after the hold ECO),9.08,0,6.59 (FF),"233 tracks over the adjusted capacity on 222 gcell edges, none short",0,128986 (partitions included),94817,r10_top_mesh.rst

@@ -80,6 +80,17 @@ scheme = "qualified"
 from = ["u_status.held_*"]
 reason = "status snapshot, held until the answer falls and taken on the synchronized answer"
 
+# AHB-Lite inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ alike, and IDLE and BUSY alike, so only ahb_htrans[1] is read (interface manual, AHB-Lite transfers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a bit above bit 15, and bits not listed ignore writes (interface manual, Registers)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

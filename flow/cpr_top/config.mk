@@ -42,7 +42,7 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/keepout_release.tcl
 export BUMP_PITCH = 50
-export PDN_STRAPS = {M5 0.12 0.072 5.4} {M6 0.288 0.096 5.4} {M7 0.544 0.256 10} {M8 1.6 3.4 10} {M9 1.6 3.4 10}
+export PDN_STRAPS = {M5 0.12 0.072 5.4} {M6 0.576 0.288 5.4} {M7 0.544 0.256 10} {M8 1.5 1.0 5} {M9 1.5 1.0 5}
 # The grid's own via arrays onto M7 and M9 stand closer than the kit's cut
 # spacing allows, so their cuts are spread to these pitches.
 export PDN_CUT_PITCH = M7 0.078 M9 0.114
