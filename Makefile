@@ -560,7 +560,12 @@ signoff-partition: final-partition views-partition
 signoff-top: signoff-partition power-sources
 	cd $(ROOT) && signoff run signoff/$(TOP).toml
 
-signoff-own: check-floorplan scan-shift-partition scan-shift-top reset-sim-partition reset-sim-top \
+# the testbench's own self-test: faulty copies of the RTL that it must catch
+.PHONY: bench-selftest
+bench-selftest:
+	cd $(ROOT) && JOBS=4 bash tb/bench_selftest.sh
+
+signoff-own: bench-selftest check-floorplan scan-shift-partition scan-shift-top reset-sim-partition reset-sim-top \
   sim-selftest-partition sim-selftest-top flat-timing correlation correlation-selftest
 
 # gate-level simulation of the layout netlists

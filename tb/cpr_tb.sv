@@ -18,6 +18,8 @@ module cpr_tb;
   // of derivation, the request crossing and the load, with margin
   localparam int LOAD_MARGIN = 280;
 
+  localparam int SLOPE_LIMIT = (1 << (SLOPE_W - 1)) - 1;
+
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_SPACING = 12'h008;
@@ -165,6 +167,7 @@ module cpr_tb;
 
   int core_reset_left = 0;
   bit core_in_reset = 1'b0;
+  bit stream_in_reset = 1'b0;
   longint release_cycle = -1000;
   int core_releases = 0;
   int fabric_releases = 0;
@@ -359,6 +362,12 @@ module cpr_tb;
         if (!core_in_reset) core_reset_begin();
         rst_core_n <= 1'b0;
         drive_random(1);
+
+        // the superframe in progress may also go on through the reset
+        if (stream_in_reset) begin
+          in_valid <= 1'b1;
+          in_sof <= 1'b0;
+        end
       end else begin
         if (core_in_reset) begin
           core_in_reset = 1'b0;
@@ -1058,8 +1067,10 @@ module cpr_tb;
     cfg_t set_a;
     cfg_t set_b;
     cfg_t set_c;
+    cfg_t set_d;
     cpr_frame frames[$];
     cpr_frame taken;
+    cpr_frame frame;
     ahb_response_t response;
     realtime commit_time;
     realtime release_time;
@@ -1067,6 +1078,7 @@ module cpr_tb;
     set_a = make_cfg(99, 1, noise_var_for(1, 28.0), pn_var_for(2e-6));
     set_b = make_cfg(61, 0, noise_var_for(0, 23.0), pn_var_for(2e-6));
     set_c = make_cfg(177, 0, noise_var_for(0, 25.0), pn_var_for(3e-6));
+    set_d = make_cfg(49, 1, noise_var_for(1, 28.0), pn_var_for(2e-6));
 
     // odd: one commit, then a reset in the second superframe
     commit_idle(set_a, "first commit");
@@ -1133,6 +1145,27 @@ module cpr_tb;
     foreach (frames[i]) queue_frame(frames[i]);
     wait_drained();
     check_counters("core_reset");
+
+    // resets of the minimum four cycles at P = 49, with the superframe going
+    // on through each. The landing moves by a cycle over a pilot period, so
+    // that at one landing the pilot path holds three pilots' marks when the
+    // core acts on the reset, and none of them may reach the smoother.
+    channel.set_format(1);
+    commit_idle(set_d, "commit of P=49");
+    stream_in_reset = 1'b1;
+    for (int landing = 25; landing < 32; landing++) begin
+      frame = make_frame(set_d, 50, channel);
+      queue_frame(frame);
+      queue_reset_window(set_d, channel, taken);
+      wait_frame_cycle(frame, landing);
+      core_reset(4);
+      wait_frame_started(taken);
+      if (taken.killed || taken.sof_cycle - release_cycle != READY_CYCLES)
+        fail("bench scenario: the reset window frame did not start at cycle 32");
+      wait_drained();
+    end
+    stream_in_reset = 1'b0;
+    check_counters("after resets of four cycles");
   endtask
 
   // design review R2 and R3: fabric reset alone, mid-traffic, after an odd
@@ -1403,7 +1436,8 @@ module cpr_tb;
     check_counters("P=49");
   endtask
 
-  // phase wraps, fast drift, clipping and extreme samples, on the defaults
+  // phase wraps, fast drift, clipping and extreme samples, on the defaults;
+  // then the limits of the slope and of the derived constants
 
   task automatic test_drift();
     cpr_channel channel;
@@ -1411,6 +1445,8 @@ module cpr_tb;
     cpr_superframe model;
     cpr_frame frame;
     string label;
+    int blocks;
+    int saturated;
     cfg = default_cfg();
     channel = new(0, 26.0, 2e-6);
     channel.frequency = 0.005;
@@ -1450,6 +1486,36 @@ module cpr_tb;
     frame = new(frame_count, model, label);
     frame_count++;
     queue_frame(frame);
+    wait_drained();
+
+    // P = 49 at an offset where every block's slope saturates at 2^23 - 1,
+    // one below a multiple of 2^16, so that slope * off of the first 32
+    // symbols of each block falls just short of a whole phase step. The
+    // least NOISE_VAR puts EGAIN, SOFT_GAIN and E at their limits too.
+    cfg = make_cfg(49, 0, 1, pn_var_for(2e-6));
+    commit_idle(cfg, "commit of P=49 and NOISE_VAR=1");
+    channel = new(0, 26.0, 2e-6);
+    channel.frequency = 0.045;
+    blocks = 0;
+    saturated = 0;
+    for (int i = 0; i < 4; i++) begin
+      frame = make_frame(cfg, 250, channel);
+      model = frame.candidate[0];
+      blocks += model.x.block_slope.size() + model.y.block_slope.size();
+      foreach (model.x.block_slope[k]) saturated += model.x.block_slope[k] == SLOPE_LIMIT;
+      foreach (model.y.block_slope[k]) saturated += model.y.block_slope[k] == SLOPE_LIMIT;
+      queue_frame(frame);
+    end
+    note($sformatf("%0d of %0d blocks with the slope at its positive limit", saturated, blocks));
+    if (saturated * 10 < blocks * 9)
+      fail($sformatf("bench scenario: only %0d of %0d blocks at the slope limit", saturated, blocks));
+    wait_drained();
+
+    // PN_VAR of 0 gives EGAIN 0, so every pilot takes the floor E = 1
+    cfg = make_cfg(99, 0, noise_var_for(0, 26.0), 0);
+    commit_idle(cfg, "commit of PN_VAR=0");
+    channel.frequency = 0.002;
+    queue_frame(make_frame(cfg, 100, channel));
     wait_drained();
   endtask
 
