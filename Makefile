@@ -507,15 +507,15 @@ CHECK_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/
   $(KIT_LEF)/fakeregfile_128x64.lef
 
 .PHONY: check check-lock check-function check-flow check-route check-early check-floorplan
-check: check-lock check-function check-flow check-route check-early check-floorplan equiv-partition equiv-top
+check: check-lock check-function check-flow check-route check-early check-floorplan check-slvt equiv-partition equiv-top
 	@echo "check: every step passed"
 
 check-lock:
 	cd $(ROOT) && signoff lock
 
 check-function:
-	cd $(ROOT) && signoff run signoff/cpr_top.toml --only lock,design,bench,mutants --out $(CHECK)/top_function
-	cd $(ROOT) && signoff run signoff/cpr_partition.toml --only lock,design,bench,mutants --out $(CHECK)/partition_function
+	cd $(ROOT) && signoff run signoff/cpr_top.toml --only lock,design,bench,mutants,coverage --out $(CHECK)/top_function
+	cd $(ROOT) && signoff run signoff/cpr_partition.toml --only lock,design,bench,mutants,coverage --out $(CHECK)/partition_function
 
 check-flow: final-partition views-partition final-top
 
@@ -565,8 +565,16 @@ signoff-top: signoff-partition power-sources
 bench-selftest:
 	cd $(ROOT) && JOBS=4 bash tb/bench_selftest.sh
 
-signoff-own: bench-selftest check-floorplan scan-shift-partition scan-shift-top reset-sim-partition reset-sim-top \
+signoff-own: bench-selftest check-floorplan check-slvt scan-shift-partition scan-shift-top reset-sim-partition reset-sim-top \
   sim-selftest-partition sim-selftest-top flat-timing correlation correlation-selftest
+
+# SLVT share of each routed level, against the specification's 35%
+SLVT_LIMIT_PCT = 35
+.PHONY: check-slvt
+check-slvt: check-flow
+	python3 $(ROOT)/scripts/check_slvt.py --def $(PARTITION_BUILD)/final.def --limit-pct $(SLVT_LIMIT_PCT)
+	python3 $(ROOT)/scripts/check_slvt.py --def $(TOP_BUILD)/final.def --limit-pct $(SLVT_LIMIT_PCT)
+	bash $(ROOT)/tests/slvt_selftest.sh
 
 # gate-level simulation of the layout netlists
 include $(TOOLS_DIR)/sim.mk
