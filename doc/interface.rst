@@ -184,7 +184,8 @@ Partition ports
 ---------------
 
 Every partition port is registered inside the partition with no logic between
-the pin and the register. All pins lie on the partition's south edge, the
+the pin and the register. The neighbor outputs come from the lanes' residual
+registers, which stay with the lanes. All pins lie on the partition's south edge, the
 neighbor pins next to its south-west (``nb_prev_``) and south-east
 (``nb_next_``) corners.
 

@@ -573,8 +573,14 @@ way on ``ahb_*``, a ``BUFx2`` driver and 5 fF of load. The resets take the
 budget of their clock's data inputs (275 ps and 1.25 ns), and the scan ports
 40% of their chain clock's period, since a chain can end inside a partition.
 
-Every partition port is registered at its pin, so the partition's share of a
-path is one register and its port buffer, and the top takes the rest:
+Every partition port is registered with no logic between the register and
+the pin, so the partition's share of a path is one register, its wire and its
+port buffer, and the top takes the rest. The registers of the inputs and of
+``res_`` lie within 20 um of their pins, since the clock-tree stage moves
+those that lie farther. The neighbor outputs ``nb_*_res_o`` come from
+the lanes' residual registers, which also feed the partition's own moving
+average and so stay with the lanes; their wire to the pin lies within the
+partition's share below.
 
 .. list-table::
    :header-rows: 1
