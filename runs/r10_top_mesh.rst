@@ -40,6 +40,34 @@ violation.
      - 94,817, 1,051, 4,680
    * - sign-off drop, VDD and VSS
      - 5.00%, 4.43%
-     - R10_IR
+     - 2.56%, 3.75%
 
-R10_SIGNOFF
+Sign-off
+--------
+
+A whole run of ``signoff run signoff/cpr_top.toml --record`` on this layout
+passed lock, design, size, structure, placement, bench, coverage, grid,
+equiv, crossings, macros, parasitics, electrical, slack, corners, gatesim,
+mutants and power, and was then killed by the kernel for want of memory,
+while a CI run's mutant proofs shared the machine; it left no verdict and no
+record. Its slack reports give, over both modes::
+
+    setup at SS   +21.6 ps        hold at FF   +6.6 ps
+    setup at FF  +187.6 ps        hold at SS  +19.1 ps
+
+The checks that the layout change could move were then run alone
+(``--only routing,lvs,ir``):
+
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 2.5646 % (at most 2), 18 mV at u_part_x2 (216.948, 75.33)
+          fail drop/VSS: 3.7544 % (at most 2), 26.3 mV at u_part_y3 (315.108, 75.33)
+
+The wider straps halved the drop on VDD and took a sixth off VSS, whose
+worst point is again the middle of a partition's pins. The drop stays open,
+with these figures, in ``signoff/pending``.
+
+The remaining checks (rtl, exceptions, constrained, clocks, sdc) passed on
+r09's layout and do not depend on the grid. The top's DRC has not run to
+completion on either layout: it was stopped in r09 and not reached here.
