@@ -3,6 +3,10 @@
 
 CORRELATION_SOURCE ?= $(P_RESULTS)
 CORRELATION_FINAL ?= $(P_ECO_RESULTS)
+# The routed layout's stem. A run whose hold ECO added nets that the global
+# route never had is compared before the ECO: CORRELATION_FINAL=$(P_RESULTS)
+# and CORRELATION_FINAL_STEM=5_route (correlation record, second attempt).
+CORRELATION_FINAL_STEM ?= 6_final
 CORRELATION_BUILD ?= $(PARTITION_BUILD)/correlation
 CORRELATION_THREADS ?= 4
 LAYER_RC ?= $(ROOT)/flow/scripts/layer_rc.tcl
@@ -18,7 +22,7 @@ C_SCRIPTS = $(ROOT)/flow/scripts
 C_PLACE = $(CORRELATION_SOURCE)/3_place.odb
 C_CTS = $(CORRELATION_SOURCE)/4_cts.odb
 C_GRT = $(CORRELATION_SOURCE)/5_1_grt.odb
-C_FINAL = $(CORRELATION_FINAL)/6_final.odb
+C_FINAL = $(CORRELATION_FINAL)/$(CORRELATION_FINAL_STEM).odb
 
 # $(call correlation_run,session,script,log stem,settings)
 define correlation_run
@@ -38,7 +42,7 @@ $(C_DIR)/routing_layers.txt: $(PARTITION_CONFIG) $(ROOT)/flow/common.mk
 # once by wire and via
 $(C_DIR)/rcx_segments.tsv $(C_DIR)/rcx.spef &: $(C_FINAL) $(C_SCRIPTS)/rcx_segments.tcl
 	$(call correlation_run,$(SIGNOFF_SESSION),rcx_segments.tcl,rcx_segments,\
-	  RCX_DEF=$(CORRELATION_FINAL)/6_final.def RCX_SPEF=$(C_DIR)/rcx.spef RCX_SEGMENTS=$(C_DIR)/rcx_segments.tsv)
+	  RCX_DEF=$(CORRELATION_FINAL)/$(CORRELATION_FINAL_STEM).def RCX_SPEF=$(C_DIR)/rcx.spef RCX_SEGMENTS=$(C_DIR)/rcx_segments.tsv)
 
 # global-route length of every net by layer, as the estimate counts it, with
 # the estimate at the flow's values and at the fitted ones
@@ -79,8 +83,8 @@ $(C_DIR)/slack_grt_fitted.tsv: $(C_GRT) $(C_SCRIPTS)/endpoint_slack.tcl $(LAYER_
 
 $(C_DIR)/slack_final.tsv: $(C_FINAL) $(C_SCRIPTS)/endpoint_slack.tcl
 	$(call correlation_run,$(CORRELATION_SESSION),endpoint_slack.tcl,slack_final,SLACK_FILE=$@ \
-	  SLACK_DB=$(C_FINAL) SLACK_SDC=$(CORRELATION_FINAL)/6_final.sdc SLACK_CLOCKS=propagated \
-	  SLACK_PARASITICS=$(CORRELATION_FINAL)/6_final.spef)
+	  SLACK_DB=$(C_FINAL) SLACK_SDC=$(CORRELATION_FINAL)/$(CORRELATION_FINAL_STEM).sdc SLACK_CLOCKS=propagated \
+	  SLACK_PARASITICS=$(CORRELATION_FINAL)/$(CORRELATION_FINAL_STEM).spef)
 
 # the same constraints on the OpenRCX extraction, by the flow's timer and by
 # sign-off's, and each sign-off mode by sign-off's
@@ -91,13 +95,13 @@ $(C_DIR)/slack_rcx.tsv: $(C_FINAL) $(C_DIR)/rcx.spef $(C_SCRIPTS)/endpoint_slack
 
 $(C_DIR)/slack_rcx_signoff_timer.tsv: $(C_FINAL) $(C_DIR)/rcx.spef $(C_SCRIPTS)/endpoint_slack.tcl
 	$(call correlation_run,$(SIGNOFF_SESSION),endpoint_slack.tcl,slack_rcx_signoff_timer,SLACK_FILE=$@ \
-	  SLACK_DEF=$(CORRELATION_FINAL)/6_final.def SLACK_SDC=$(CORRELATION_SOURCE)/5_1_grt.sdc \
+	  SLACK_DEF=$(CORRELATION_FINAL)/$(CORRELATION_FINAL_STEM).def SLACK_SDC=$(CORRELATION_SOURCE)/5_1_grt.sdc \
 	  SLACK_CLOCKS=propagated SLACK_PARASITICS=$(C_DIR)/rcx.spef)
 
 SIGNOFF_MODES = func shift
 $(C_DIR)/slack_signoff_%.tsv: $(C_FINAL) $(C_DIR)/rcx.spef $(C_SCRIPTS)/endpoint_slack.tcl $(PARTITION_SDC)
 	$(call correlation_run,$(SIGNOFF_SESSION),endpoint_slack.tcl,slack_signoff_$*,SLACK_FILE=$@ \
-	  SLACK_DEF=$(CORRELATION_FINAL)/6_final.def SLACK_SDC=$(PARTITION_SDC) SIGNOFF_MODE=$* \
+	  SLACK_DEF=$(CORRELATION_FINAL)/$(CORRELATION_FINAL_STEM).def SLACK_SDC=$(PARTITION_SDC) SIGNOFF_MODE=$* \
 	  SLACK_CLOCKS=propagated SLACK_PARASITICS=$(C_DIR)/rcx.spef)
 
 # Capacitance by layer and the worst setup endpoints, global route at the
@@ -127,5 +131,5 @@ MARGIN_STAGES = place cts grt grt_fitted final
 MARGIN_REFERENCE = $(if $(SIGNOFF_RUN),$(SIGNOFF_RUN)/report.json,$(foreach mode,$(SIGNOFF_MODES),$(C_DIR)/slack_signoff_$(mode).tsv))
 stage-margins: $(foreach stage,$(MARGIN_STAGES),$(C_DIR)/slack_$(stage).tsv) $(MARGIN_REFERENCE)
 	python3 $(ROOT)/scripts/stage_margins.py $(foreach stage,$(MARGIN_STAGES),--stage $(stage)=$(C_DIR)/slack_$(stage).tsv) \
-	  $(if $(SIGNOFF_RUN),--signoff-run $(SIGNOFF_RUN) --layout $(CORRELATION_FINAL)/6_final.def,\
+	  $(if $(SIGNOFF_RUN),--signoff-run $(SIGNOFF_RUN) --layout $(CORRELATION_FINAL)/$(CORRELATION_FINAL_STEM).def,\
 	  $(foreach mode,$(SIGNOFF_MODES),--signoff $(C_DIR)/slack_signoff_$(mode).tsv)) --report $(C_DIR)/margins.rpt

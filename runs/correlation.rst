@@ -217,12 +217,67 @@ global-route hold margin falls from 35 to 17 ps and the setup margin rises
 from 15 to 63 ps. The fitted M4 value, below OpenRCX's per routed micron, is
 the likely cause of the rise. Those paths were not traced.
 
+The fitted values in a run
+--------------------------
+
+A second partition run used the fitted values for every estimate of the
+flow, from the floorplan on (``flow/scripts/technology_fitted.tcl``, named by
+``LAYER_PARASITICS_FILE`` on make's command line, with its own
+``PARTITION_BUILD``; commit bb7415a otherwise, 8 threads). Its stage
+figures, against r08 with the platform's values:
+
+==================================  ==================  ==================
+flow figure                         r08, platform       fitted values
+==================================  ==================  ==================
+slow setup WNS after the tree       +2.03 ps            +1.00 ps
+slow setup WNS at global route      -8.66 ps            +0.63 ps
+fast hold WNS at global route       -1.29 ps            -0.11 ps
+slow setup WNS, final (after ECO)   +2.17 ps            -16.78 ps (TNS -30.74)
+fast hold WNS, final (after ECO)    +2.89 ps            +2.16 ps
+==================================  ==================  ==================
+
+The hold ECO added 132 nets that the global route never had, so the
+correlation compares the global route with the routed layout before the
+ECO (``make correlation CORRELATION_FINAL=<run>/results/asap7/cpr_partition/base
+CORRELATION_FINAL_STEM=5_route``):
+
+=========================================  ==================
+figure                                     fitted values, own run
+=========================================  ==================
+capacitance, M2                            -7.49%
+capacitance, M3                            -4.13%
+capacitance, M4                            +6.52%
+capacitance, M5                            +10.26%
+capacitance, all nets                      -0.96%
+slack difference, least to most            -15.47 to +45.45 ps
+endpoints beyond 20 ps (of 1,040)          31
+against sign-off's timer, least to most    -40.40 to +22.57 ps
+against sign-off's timer, beyond 20 ps     24
+=========================================  ==================
+
+Both figures fail. The values fitted on one run do not carry to the next:
+the run's own global route and detailed route split the wire between M2 and
+M4, and between M3 and M5, otherwise than r08's did, so three layers leave the
+5% bound although the total stays within 1%. The 31 endpoints beyond 20 ps
+are all neighbor outputs (``nb_next_res_o``, ``nb_prev_res_o``), up to
+45 ps optimistic at global route, the long M4 and M5 nets of the first fit
+again. The flow's final setup slack fell by 19 ps, the global route's
+optimism on those paths showing up after routing. The fitted values were not
+adopted, and the flow keeps the platform's.
+
+That makes three attempts at the correlation bounds: the platform's values
+(M4 +78%, 38 endpoints beyond 20 ps), the values fitted on r08 (capacitance
+within bound only on that run, 8 endpoints beyond 20 ps) and those values used
+in a run (above). What limits all three is the detailed router's choice of
+layer, which the global route's per-layer estimate does not follow. A next
+attempt would make the global route's layers follow the router's, by its
+per-layer capacity adjustments, and fit again; it has not been run.
+
 Not measured
 ------------
 
-- The fitted values have not yet been used in a run. Both correlation
-  figures and the margins must be measured again on the first run that uses
-  them, where the capacitance figure no longer holds by construction.
+- The stage margins were not measured again on the run with the fitted
+  values, as those values were not adopted.
 - The top is not routed, so M6, M7 and V5 to V8 are not fitted and no figure
   covers the top.
 - The openroad sessions of ``correlation.mk`` that stand in for sign-off when
