@@ -220,7 +220,7 @@ the likely cause of the rise. Those paths were not traced.
 The fitted values in a run
 --------------------------
 
-A second partition run used the fitted values for every estimate of the
+A second partition run, r12, used the fitted values for every estimate of the
 flow, from the floorplan on (``flow/scripts/technology_fitted.tcl``, named by
 ``LAYER_PARASITICS_FILE`` on make's command line, with its own
 ``PARTITION_BUILD``; commit bb7415a otherwise, 8 threads). Its stage

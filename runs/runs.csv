@@ -10,3 +10,6 @@ r07,cpr_top,"5ac4f05 on r07's partition views",placement (ideal clocks),0.00,0,n
 r08,cpr_partition,"5ac4f05 with the hold margin on every path and the hold ECO",final (routed after the hold ECO),2.17,0,2.89 (FF),"3 tracks over the adjusted capacity on 3 gcell edges, none short",0,9134,52261,r08_partition_hold_eco.rst
 r09,cpr_top,"5ac4f05 with the top back end, on r08's partition views",final (routed after the hold ECO),10.76,0,6.93 (FF),"387 tracks over the adjusted capacity on 364 gcell edges, none short",0,128854 (partitions included),94703,r09_top_routed.rst
 r10,cpr_top,"c980a2d with the widened mesh (M6 0.576 um, M8 and M9 1.5 um at 5 um), on r08's partition views",final (routed after the hold ECO),9.08,0,6.59 (FF),"233 tracks over the adjusted capacity on 222 gcell edges, none short",0,128986 (partitions included),94817,r10_top_mesh.rst
+r11,cpr_partition,"fa4ce10 with the grid change of r11 (M5 supply straps 0.216 um), committed with its record",final (routed after the hold ECO),2.19,0,2.10 (FF),"no gcell above its capacity (tightest 93%)",0,9196,52357,r11_grid_alignment.rst
+r11,cpr_top,"fa4ce10 with the grid change of r11, committed with its record (M6 and M8 pairs centred on the partition rows, M7 at 5 um), on r11's partition views",final (routed after the hold ECO),3.90,0,6.10 (FF),"372 gcell edges over the adjusted capacity, none short",0,128928 (partitions included),96365,r11_grid_alignment.rst
+r12,cpr_partition,"bb7415a with the fitted per-layer values (flow/scripts/technology_fitted.tcl); not adopted",final (routed after the hold ECO),-16.78,-30.74,2.16 (FF),"no gcell above its capacity (tightest 93%)",0,9206,52335,correlation.rst

@@ -29,8 +29,11 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export HOLD_BUFFERS_PER_MACRO_INPUT = 5
 
-# power grid: M1 and M2 rails, M5 straps carrying the supply pins
-export PDN_STRAPS = {M5 0.12 0.072 5.4}
+# power grid: M1 and M2 rails, M5 straps carrying the supply pins. The straps
+# are 0.216 um wide, the kit's second width step: the top's drop check feeds
+# the partition's current at the middle of each strap, and the strap and its
+# vias onto the top's M6 carry it from there (runs/r11).
+export PDN_STRAPS = {M5 0.216 0.072 5.4}
 export PDN_PIN_LAYERS = M5
 export PDN_MACRO_CONNECT = M4 M5
 

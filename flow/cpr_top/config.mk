@@ -42,7 +42,12 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/keepout_release.tcl
 export BUMP_PITCH = 50
-export PDN_STRAPS = {M5 0.12 0.072 5.4} {M6 0.576 0.288 5.4} {M7 0.544 0.256 10} {M8 1.5 1.0 5} {M9 1.5 1.0 5}
+# M6 and M8 straps come in ground and power pairs centred on the middle of
+# each partition row, where the drop check feeds the partitions' current, at
+# the pitch nearest the nominal one that fits between the rows (pdn.tcl).
+# M7 at a 5 um pitch halves the way along M6 to the next M7 strap (runs/r11).
+export PDN_STRAPS = {M5 0.12 0.072 5.4} {M6 0.576 0.288 5.4} {M7 0.544 0.256 5} {M8 1.5 1.0 5} {M9 1.5 1.0 5}
+export PDN_ALIGN_LAYERS = M6 M8
 # The grid's own via arrays onto M7 and M9 stand closer than the kit's cut
 # spacing allows, so their cuts are spread to these pitches.
 export PDN_CUT_PITCH = M7 0.078 M9 0.114
