@@ -6,8 +6,9 @@ import sys
 SCAN_INPUT = "SI"
 REGISTER_OUTPUTS = ("QN", "Q")
 
-# cells that a chain may pass through: input, output, inverting
-PASS_CELLS = {"BUF": ("A", "Y", 0), "HB": ("A", "Y", 0), "INV": ("A", "Y", 1)}
+# cells that a chain may pass through: input, output, inverting; timing repair
+# also puts the kit's clock inverters (CKINVDC) on data paths
+PASS_CELLS = {"BUF": ("A", "Y", 0), "HB": ("A", "Y", 0), "INV": ("A", "Y", 1), "CKINVDC": ("A", "Y", 1)}
 
 STITCH_LINE = re.compile(r"^scan chain (\d+) on (\S+): (\d+) registers")
 
