@@ -1,5 +1,9 @@
 include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.power.toml"]
 design = "designs/cpr_top.json"
+# The top's die is thirteen times the partition's, its DRC runs on a fifth of
+# its 1,891 windows of 10 um, and it holds eight partitions beside its own
+# 96,000 cells, so every tool gets three times as long.
+patience = 3
 
 [vars]
 build = "build/cpr_top"
