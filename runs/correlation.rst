@@ -217,6 +217,33 @@ global-route hold margin falls from 35 to 17 ps and the setup margin rises
 from 15 to 63 ps. The fitted M4 value, below OpenRCX's per routed micron, is
 the likely cause of the rise. Those paths were not traced.
 
+Stage margins again, on r11
+---------------------------
+
+The margins were measured again on the partition of r11 (commit 5d8d4d0,
+its M5 supply straps widened), against that run's whole sign-off, which
+passed (``make stage-margins SIGNOFF_RUN=build/signoff/cpr_partition``).
+No endpoint fails sign-off there, so every margin holds trivially on this
+run; what the figures show is how far the worst loss moves from one run to
+the next:
+
+===========  ===============  ===============  =============  =============
+stage        setup ps, r08    setup ps, r11    hold ps, r08   hold ps, r11
+===========  ===============  ===============  =============  =============
+place        251              233              75             72
+cts          71               75               51             46
+grt          15               47               35             20
+grt, fitted  63               78               17             12
+final        3                7                11             12
+===========  ===============  ===============  =============  =============
+
+The global-route setup margin tripled: on r11 an SRAM write data pin set it
+(46.2 ps of loss at ``wdata_in[13]``, with 341 ps of slack left at
+sign-off), where on r08 register data did; the worst register data loss
+there is 18.6 ps. A margin taken from one run does not bound the next, so
+the flow still keeps its own margins, and the row for stage margins stays
+open.
+
 The fitted values in a run
 --------------------------
 
