@@ -163,7 +163,8 @@ TOP_RTL ?= $(PARTITION_RTL)
 TOP_SDC ?= $(ROOT)/constraints/$(TOP).sdc
 TOP_CONFIG := $(ROOT)/flow/$(TOP)/config.mk
 TOP_RESETS := rst_core_n rst_fabric_n
-TOP_SCRIPTS = $(wildcard $(ROOT)/flow/$(TOP)/*.tcl)
+# port_skew.tcl belongs to the ECO stage alone, whose key names it
+TOP_SCRIPTS = $(filter-out %/port_skew.tcl,$(wildcard $(ROOT)/flow/$(TOP)/*.tcl))
 
 # The top reads the partition's views from its own run, or from a folder that
 # PARTITION_VIEWS names, such as that of a routed partition built elsewhere.
@@ -289,12 +290,24 @@ route-top: $(T_RESULTS)/5_route.odb
 # hold ECO on the routed database, as at the partition
 T_ECO_RESULTS = $(TOP_FINAL_RESULTS)
 T_ECO_REPORTS = $(TOP_BUILD)/reports/asap7/$(TOP)/eco
+# Before the hold ECO, tree buffers that only balance levels come out of the
+# branches whose port registers are clocked too late against the mean
+# (flow/cpr_top/port_skew.tcl): the sign-off bound of 5% of the period, less
+# 5 ps, for clk_core, whose port registers the output stage holds.
+PORT_SKEW_SETTINGS = PORT_SKEW_CLOCK=clk_core PORT_SKEW_LIMIT_PCT=5 PORT_SKEW_MARGIN=5 PORT_SKEW_NEAR=10 \
+  TREE_BUFFER_CELLS=BUF TREE_BUFFER_NAMES=clkbuf_
+
 $(T_KEYS)/eco: $(T_KEYS)/route FORCE
-	$(call update_key,$@,$(T_KEYS)/route $(addprefix $(ROOT)/flow/scripts/,eco_hold.tcl eco_trim.tcl back_end.tcl vt_cap.tcl) $(TOP_SDC) $(TOP_CONFIG),)
+	$(call update_key,$@,$(T_KEYS)/route $(addprefix $(ROOT)/flow/scripts/,eco_hold.tcl eco_trim.tcl back_end.tcl vt_cap.tcl) \
+	  $(ROOT)/flow/$(TOP)/port_skew.tcl $(TOP_SDC) $(TOP_CONFIG),$(PORT_SKEW_SETTINGS))
 
 $(T_ECO_RESULTS)/5_route.odb: $(T_KEYS)/eco $(T_RESULTS)/5_route.odb
 	@mkdir -p $(T_ECO_RESULTS)
-	cp $(T_RESULTS)/5_route.odb $(T_ECO_RESULTS)/5_0_eco_in.odb
+	cp $(T_RESULTS)/5_route.odb $(T_ECO_RESULTS)/5_0_skew_in.odb
+	cp $(T_RESULTS)/5_route.sdc $(T_ECO_RESULTS)/5_0_skew_in.sdc
+	$(TOP_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) $(TOP_FLOW_TOOL) FLOW_VARIANT=eco TREE_SDC_FILE=$(TOP_SDC) \
+	  $(PORT_SKEW_SETTINGS) run RUN_SCRIPT=$(ROOT)/flow/$(TOP)/port_skew.tcl RUN_LOG_NAME_STEM=5_3_skew
+	@grep -E '^port_skew' $(TOP_BUILD)/logs/asap7/$(TOP)/eco/5_3_skew.log
 	cp $(T_RESULTS)/5_route.sdc $(T_ECO_RESULTS)/5_0_eco_in.sdc
 	$(TOP_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) $(TOP_FLOW_TOOL) FLOW_VARIANT=eco TREE_SDC_FILE=$(TOP_SDC) \
 	  run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco

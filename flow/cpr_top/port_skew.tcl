@@ -1,0 +1,255 @@
+# Port registers' clock arrival against the mean, on the routed database.
+#
+# The port budgets count from the mean clock arrival at the top's registers,
+# and the registers on port paths must be clocked within PORT_SKEW_LIMIT_PCT
+# of the period of that mean at every corner. The tree builder balances the
+# tree as a whole, so a far branch can bring its port registers in late as a
+# group (run r11: the output stage, 22 to 42 ps after the mean at SS, against
+# 34.5 ps). Such a branch takes its lateness from chains of tree buffers, each
+# feeding the next alone, that only balance levels. This stage takes buffers
+# out of such chains in the branches whose port registers are late, one at a
+# time, while every port register below stays within the bound on the early
+# side too, and routes the joined nets again. The hold ECO follows.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_0_skew_in.odb 5_0_skew_in.sdc
+source $::env(FLOW_SCRIPTS)/back_end.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_0_skew_in.spef
+foreach corner_scene [sta::scenes] {
+  read_spef -corner [$corner_scene name] $::env(RESULTS_DIR)/5_0_skew_in.spef
+}
+
+set ::block [ord::get_db_block]
+set ::scene [lindex [sta::scenes] 0]
+set block $::block
+
+# rising clock arrival at a pin in the slow scene, midway between early and late
+proc arrival {pin clock} {
+  with_output_to_variable text {report_arrival -scene $::scene -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising $clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# clock pins of the top's own edge-triggered registers on a clock
+proc register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(PARTITION_CELL)} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# clock pins of the registers on port paths, the skipped ports aside: through
+# the logic forward from each input and backward from each output, to the
+# first register, a block or a clock gate
+proc is_register {master} {
+  expr {[$master findMTerm CLK] ne "NULL" && ([$master findMTerm QN] ne "NULL" || [$master findMTerm Q] ne "NULL")}
+}
+proc stops_at {master} {
+  expr {[$master isBlock] || [$master findMTerm GCLK] ne "NULL"}
+}
+proc port_register_pins {clock registers} {
+  set names [dict create]
+  set seen [dict create]
+  set stack {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getName] in $::env(PORT_REGISTERS_SKIP) || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    lappend stack [list [$bterm getIoType] $net]
+  }
+  while {[llength $stack] > 0} {
+    lassign [lindex $stack end] direction net
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen $direction,[$net getName]]} continue
+    dict set seen $direction,[$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {$direction eq "INPUT" && ![$iterm isInputSignal]} continue
+      if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+      if {[is_register $master]} {
+        dict set names [string map {\\ {}} [$inst getName]] 1
+        continue
+      }
+      if {[stops_at $master]} continue
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || [$next getSigType] in {POWER GROUND CLOCK}} continue
+        if {($direction eq "INPUT" && [$other isOutputSignal]) || ($direction eq "OUTPUT" && [$other isInputSignal])} {
+          lappend stack [list $direction $next]
+        }
+      }
+    }
+  }
+  set pins {}
+  foreach pin $registers {
+    if {[dict exists $names [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# register clock pins below a tree buffer's output, through other buffers
+proc sinks_below {inst} {
+  set sinks {}
+  set stack [list [$inst findITerm Y]]
+  while {[llength $stack] > 0} {
+    set iterm [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set master [[$load getInst] getMaster]
+      if {[$load getInst] ne $inst && [string match $::env(TREE_BUFFER_CELLS)* [$master getName]]} {
+        lappend stack [[$load getInst] findITerm Y]
+      } else {
+        lappend sinks [string map {\\ {}} [$load getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# figures of one clock: mean over the top's registers, the port registers'
+# offsets from it, and those beyond the target
+proc port_offsets {clock} {
+  set registers [register_pins $clock]
+  set total 0.0
+  foreach pin $registers {
+    set total [expr {$total + [arrival $pin $clock]}]
+  }
+  set mean [expr {$total / [llength $registers]}]
+  set offsets [dict create]
+  foreach pin [port_register_pins $clock $registers] {
+    dict set offsets [get_full_name $pin] [expr {[arrival $pin $clock] - $mean}]
+  }
+  list $mean $offsets [llength $registers]
+}
+
+proc report_offsets {stage clock mean offsets count limit} {
+  set values [dict values $offsets]
+  set over 0
+  foreach value $values {
+    if {abs($value) > $limit} { incr over }
+  }
+  puts [format "port_skew %s %s: mean %.2f ps over %d registers, %d port registers from %+.2f to %+.2f ps, %d beyond %.2f ps" \
+    $stage $clock $mean $count [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $over $limit]
+}
+
+set period [get_property [get_clocks $::env(PORT_SKEW_CLOCK)] period]
+set limit [expr {$::env(PORT_SKEW_LIMIT_PCT) / 100.0 * $period}]
+set target [expr {$limit - $::env(PORT_SKEW_MARGIN)}]
+set clock $::env(PORT_SKEW_CLOCK)
+
+lassign [port_offsets $clock] mean offsets count
+report_offsets before $clock $mean $offsets $count $limit
+
+# The choice is made on the routed tree's own timing, once: a buffer that its
+# driver feeds alone and that stands within PORT_SKEW_NEAR um of it, so that
+# no unbuffered wire grows, comes out if some port register below it is still
+# late and none would become too early, counting what the buffers taken out
+# above it already give.
+set late_count 0
+dict for {pin offset} $offsets {
+  if {$offset > $target} { incr late_count }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set candidates {}
+if {$late_count > 0} {
+  foreach inst [$block getInsts] {
+    if {![string match $::env(TREE_BUFFER_NAMES)* [$inst getName]]
+        || ![string match $::env(TREE_BUFFER_CELLS)* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || ![string match $::env(TREE_BUFFER_CELLS)* [[[$driver getInst] getMaster] getName]]} continue
+    if {[llength [$input getITerms]] != 2 || [llength [$input getBTerms]] != 0} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    lassign [$inst getLocation] bx by
+    if {abs($dx - $bx) + abs($dy - $by) > $::env(PORT_SKEW_NEAR) * $dbu} continue
+    set sinks [sinks_below $inst]
+    set covered 0
+    foreach sink $sinks {
+      if {[dict exists $offsets $sink] && [dict get $offsets $sink] > $target} { incr covered }
+    }
+    if {$covered == 0} continue
+    set name [$inst getName]
+    set delay [expr {[arrival [get_pins $name/Y] $clock] - [arrival [get_pins $name/A] $clock]}]
+    lappend candidates [list $covered $inst $delay $sinks]
+  }
+}
+
+global_route -start_incremental
+set removed {}
+set advance [dict create]
+foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+  lassign $candidate covered inst delay sinks
+  set still_late 0
+  set fits 1
+  foreach sink $sinks {
+    if {![dict exists $offsets $sink]} continue
+    set now [expr {[dict get $offsets $sink] - ([dict exists $advance $sink] ? [dict get $advance $sink] : 0)}]
+    if {$now > $target} { incr still_late }
+    if {$now - $delay < -$target} { set fits 0 }
+  }
+  if {$still_late == 0 || !$fits} continue
+  foreach sink $sinks {
+    dict incr advance $sink 0
+    dict set advance $sink [expr {[dict get $advance $sink] + $delay}]
+  }
+
+  # the buffer's loads join its input net, whose wires go
+  set name [$inst getName]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  set wire [$input getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend removed $name
+  puts [format "port_skew: %s taken out (%.2f ps on the routed tree), %d loads to %s, %d of %d late port registers below" \
+    $name $delay [llength $loads] [$input getName] $still_late $covered]
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_skew.rpt
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_3_skew_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_skew.log -verbose 1]
+if {[info exists ::env(OR_SEED)]} {
+  lappend arguments -or_seed $::env(OR_SEED)
+}
+if {[llength $removed] > 0} {
+  detailed_route {*}$arguments
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_3_skew.spef
+  foreach corner_scene [sta::scenes] {
+    read_spef -corner [$corner_scene name] $::env(RESULTS_DIR)/5_3_skew.spef
+  }
+}
+lassign [port_offsets $clock] mean offsets count
+report_offsets after $clock $mean $offsets $count $limit
+puts "port_skew: [llength $removed] tree buffers taken out: $removed"
+
+orfs_write_db $::env(RESULTS_DIR)/5_0_eco_in.odb
