@@ -127,14 +127,22 @@ Top, on r11's partition views (8 threads):
      - 96,365, 753, 5,462
    * - sign-off drop, VDD (bound 2%)
      - 2.56%
-     - 0.97%, 6.77 mV at a hold buffer by the die's west edge
+     - 0.97% with r08's partition power, 1.33% with r11's
    * - sign-off drop, VSS (bound 2%)
      - 3.75%
-     - 1.43%, 10.0 mV at an input buffer by the die's west edge
+     - 1.43% with r08's partition power, 1.68% with r11's
 
-The drop figures come from ``signoff run signoff/cpr_top.toml --only ir`` on
-this layout, while the partition's sign-off report under ``build/signoff``
-was still r08's (48.55 mW a partition). Its only failing item was the pending
-row for the drop, which nothing failed under any more; the row was removed.
-The worst points are no longer at the partitions but at the cells by the
-die's west edge.
+The drop figures above come from ``signoff run signoff/cpr_top.toml --only
+ir`` on this layout, while the partition's sign-off report under
+``build/signoff`` was still r08's (48.55 mW a partition). Its only failing
+item was the pending row for the drop, which nothing failed under any more;
+the row was removed.
+
+The whole run that followed (``signoff run signoff/cpr_top.toml --record``,
+with r11's partition run of 49.16 mW in place) read 1.33% on VDD (9.28 mV
+at ``u_part_y3``) and 1.68% on VSS (11.8 mV at ``u_part_y0``): the
+partitions are again the worst points, within the bound. That run ended in
+SIGNOFF FAIL on the clocks check alone, 28 checks passing, DRC among them
+after 8,770 s on 385 of the die's 1,922 windows; setup +10.4 ps (func, SS),
+hold +6.2 ps (FF), 478.9 mW. Its figures are in ``runs/signoff.csv``. The
+clocks miss and its fix are in r13.

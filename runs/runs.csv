@@ -13,3 +13,4 @@ r10,cpr_top,"c980a2d with the widened mesh (M6 0.576 um, M8 and M9 1.5 um at 5 u
 r11,cpr_partition,"fa4ce10 with the grid change of r11 (M5 supply straps 0.216 um), committed with its record",final (routed after the hold ECO),2.19,0,2.10 (FF),"no gcell above its capacity (tightest 93%)",0,9196,52357,r11_grid_alignment.rst
 r11,cpr_top,"fa4ce10 with the grid change of r11, committed with its record (M6 and M8 pairs centred on the partition rows, M7 at 5 um), on r11's partition views",final (routed after the hold ECO),3.90,0,6.10 (FF),"372 gcell edges over the adjusted capacity, none short",0,128928 (partitions included),96365,r11_grid_alignment.rst
 r12,cpr_partition,"bb7415a with the fitted per-layer values (flow/scripts/technology_fitted.tcl); not adopted",final (routed after the hold ECO),-16.78,-30.74,2.16 (FF),"no gcell above its capacity (tightest 93%)",0,9206,52335,correlation.rst
+r13,cpr_top,"659327a (the port register ECO before the hold ECO), on r11's partition views",final (routed after the port register and hold ECOs),3.90,0,6.10 (FF),"372 gcell edges over the adjusted capacity, none short",0,128928 (partitions included),96362,r13_top_port_skew.rst
