@@ -194,6 +194,97 @@ The flat check now moves the case to the scan registers' SE pins in shift
 mode itself. The figures of the table above are from before that change, and
 the flat shift mode has not been run with it yet.
 
+On the present layouts
+----------------------
+
+``make flat-timing`` ran again on the top of r13 with the partition of r11,
+after the shift mode's rework, with the same script at its present state.
+
+.. list-table:: Files read
+   :header-rows: 1
+
+   * - File
+     - SHA-256 (first 12 digits)
+   * - ``build/cpr_top/final.v`` (r13)
+     - 5156fb35bb7d
+   * - ``build/cpr_top/final.spef`` (r13)
+     - 0af43c67e390
+   * - ``build/cpr_partition/final.v`` (r11)
+     - a7948ab04904
+   * - ``build/cpr_partition/final.spef`` (r11)
+     - 9bc8da7542e7
+   * - ``constraints/cpr_top.sdc``
+     - eb2e68608b7d
+   * - ``build/cpr_partition/cpr_partition_slow.lib`` (r11)
+     - 50bd90f8423c
+   * - ``build/cpr_partition/cpr_partition_fast.lib`` (r11)
+     - d0a9f1e4abd6
+
+.. list-table:: Flat timing on r13 and r11, ps
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+     - Across a partition's boundary, setup / hold
+     - Unconstrained endpoints
+     - Result
+   * - func
+     - SS
+     - +4.51
+     - +18.89
+     - +26.48 / +88.94
+     - 0
+     - pass
+   * - func
+     - FF
+     - +176.64
+     - +6.10
+     - +176.64 / +23.94
+     - 0
+     - pass
+   * - shift
+     - SS
+     - -3,450.26 (17 endpoints)
+     - +18.89
+     - -3,450.26 / +88.94
+     - 0
+     - fail
+   * - shift
+     - FF
+     - not finished in this session
+     -
+     -
+     -
+     -
+
+Every net with a load was annotated (1,348 drivers without a load). Each
+functional session took 17 to 20 minutes. The worst functional setup path
+(+4.51 ps at SS) lies in the top's smoother, inside a partition the worst is
++15.54 ps; the worst hold path (+6.10 ps at FF) runs within the top's
+smoother (``u_smoother_y.g3_q[7][9]`` to ``sum2_q[8][0]``), the same endpoint
+as the top's sign-off (+6.2 ps).
+
+The shift mode fails at SS on 17 endpoints, the SE pins of the partitions'
+clock gates, by up to 3,450 ps::
+
+    Startpoint: scan_en (input port clocked by clk_fabric)
+    Endpoint: u_part_y1/lane[0].u_lane.u_clock_gate.u_gate/SE (ICGx1_ASAP7_75t_R)
+       4059.71   data arrival time
+        689.60   max_delay
+       -80.15    library setup time
+     -3450.26    slack (VIOLATED)
+
+The script holds ``scan_en`` constant at the scan registers' SE pins in
+shift, where sign-off holds the port itself, so the clock gates' SE pins
+stay timed, and the top's constraints bound ``scan_en`` against the fabric
+clock with the crossings' maximum delay of one core period, which a
+4 ns distribution through the top and the partition cannot meet. The failure
+comes from that difference of the script from sign-off's mode, as far as this
+path shows; the script was not changed in this session and the miss stands.
+The fast corner's shift session had not finished when the session ended.
+
 Not covered
 -----------
 
