@@ -26,3 +26,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 1.5 }
+
+# outline at RTL freeze: core at the 64% utilization, 95.958 x 148.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 14250

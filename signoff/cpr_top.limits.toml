@@ -69,3 +69,9 @@ max = 176
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline at RTL freeze: two partition rows, a 7.56 um channel and the core
+# margins give H = 306.72 um and W = 2H = 613.44 um, keep-out included
+[[goal]]
+figure = "die_area_um2"
+max = 188155
