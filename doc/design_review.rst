@@ -2,9 +2,14 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and a
-second time later. Each finding below holds its failing case, its severity, the
-change made (or the reason for none), and the test or run that covers it. Bench
-runs are named by their ``+test`` plusarg.
+second time later. The change of the moving average to a weighted mean was
+reviewed on its own (rows T1 to T7). That review recomputed the arithmetic
+bounds of the filter, the cut of the window at each partition index and lane,
+the latency, the timing of the neighbor exchange and the agreement of the
+specification with the interface manual, and found them sound. Each finding
+below holds its failing case, its severity, the change made (or the reason for
+none), and the test or run that covers it. Bench runs are named by their
+``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +134,76 @@ runs are named by their ``+test`` plusarg.
        takes after the request.
      - ``fabric_commit`` (each superframe checked against both sets; a reset
        54 and 55 fabric cycles after the commit brackets the load)
+   * - T1
+     - 64-QAM, 22 dB, ``P = 199``, ``linewidth * Ts = 1e-5`` with ``PN_VAR``
+       saturated at 65535, superframes of 174 cycles that each end with 197
+       symbols held at ``mu_end``: the final RMS phase error is 0.0504 to
+       0.0527 rad over three seeds, above the model self-test's 0.05 rad, and
+       the EVM 9.13 to 9.26%, above 1.15 times the 7.94% of the noise alone.
+       The unweighted mean misses the phase bound as well (0.0542 rad on seed
+       1).
+     - high
+     - None in the algorithm. The case lies outside the phase noise that
+       ``PN_VAR`` can describe. It tracks without slips, and its RMS error and
+       SER stay below those of the interpolated phase (0.0671 rad, 6.80e-2 on
+       seed 1). The case is in the model self-test and stays there as a listed
+       miss.
+     - model self-test, sparse fast-drift case, seeds 1 to 3 (testbench
+       manual, section "Model self-test")
+   * - T2
+     - The prior keeps part of any error of the interpolated phase. The
+       moving average recovers about ``e*cnt/(cnt + 2)`` of an error ``e`` in
+       ``mu0``, so 2/7 of it stays at ``cnt = 5``, 40% at ``cnt = 3`` and all
+       of it at ``cnt = 0``. In the sparse fast-drift case of T1 the SER is
+       above that of the unweighted mean on every seed (5.00e-2 against
+       4.60e-2 on seed 1), although the RMS error is lower.
+     - medium
+     - None to the algorithm, since a prior weight from the noise and
+       phase-noise variances would need a new configuration field. The
+       specification's Moving average text states the trade-off and the range
+       in which the fixed prior was checked, and the testbench manual lists it
+       as a known weakness.
+     - model self-test, sparse fast-drift case, against the model of the
+       unweighted mean
+   * - T3
+     - The weight of 1 falls on all but the 16 innermost points of 64-QAM and
+       on 196 of the 256 points of 256-QAM only while ``NOISE_VAR`` is at most
+       1638 and 479. A larger one lowers ``SOFT_GAIN``, the soft decision
+       pulls ``x_hat`` toward the midpoints between levels, and the set of
+       points changes.
+     - low
+     - The sentence in the specification's EM iteration text is qualified by
+       those limits.
+     - None needed. The sentence sets no rule, and the weight itself is
+       compared bit-exact in every bench run.
+   * - T4
+     - The Floorplan text counted 128 neighbor wires across the channel
+       between the rows, where the exchange with its weight bits takes 272.
+     - low
+     - The count is corrected in the Floorplan text.
+     - the top's next flow run
+   * - T5
+     - The partition's pin plan (``PINS_SOUTH``) did not list the weight ports
+       ``nb_prev_weight_*`` and ``nb_next_weight_*``, so the pin plan check
+       stops on a port on no edge, and the weight pins would not pair with
+       those of the neighbor.
+     - medium
+     - The weight ports are added to the exchange groups of the partition's
+       pin plan.
+     - the flow's pin plan check in the partition's next flow run; the
+       exchange in every bench run
+   * - T6
+     - The partition constraints gave input and output delays to the
+       ``nb_*_res_*`` ports alone, so the weight ports were unconstrained and
+       their one-cycle exchange untimed.
+     - medium
+     - The partition constraints cover the weight ports with the same budgets
+       as the residual ports.
+     - the flow's check for unconstrained endpoints in the partition's next
+       flow run
+   * - T7
+     - ``RECIP3`` to ``RECIP5`` of the unweighted mean stayed in the package
+       unused.
+     - low
+     - Removed.
+     - every bench run and the model self-test, which build without them

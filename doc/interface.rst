@@ -185,9 +185,9 @@ Partition ports
 
 Every partition port is registered inside the partition with no logic between
 the pin and the register. The neighbor outputs come from the lanes' residual
-registers, which stay with the lanes. All pins lie on the partition's south edge, the
-neighbor pins next to its south-west (``nb_prev_``) and south-east
-(``nb_next_``) corners.
+and weight registers, which stay with the lanes. All pins lie on the
+partition's south edge, the neighbor pins next to its south-west (``nb_prev_``)
+and south-east (``nb_next_``) corners.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +256,22 @@ neighbor pins next to its south-west (``nb_prev_``) and south-east
      - 32
      - out
      - residuals of this partition's last two lanes
+   * - ``nb_prev_weight_i``
+     - 2
+     - in
+     - weights of the previous partition's last two lanes
+   * - ``nb_prev_weight_o``
+     - 2
+     - out
+     - weights of this partition's first two lanes
+   * - ``nb_next_weight_i``
+     - 2
+     - in
+     - weights of the next partition's first two lanes
+   * - ``nb_next_weight_o``
+     - 2
+     - out
+     - weights of this partition's last two lanes
    * - ``res_i``, ``res_q``
      - 10*LANES
      - out
@@ -290,22 +306,26 @@ specification's latency table gives them. At the partition ports, input cycle
      - ``t + 2``
    * - ``bc_*``
      - ``t + 96``
-   * - ``nb_prev_res_o``, ``nb_next_res_o`` (residuals of cycle ``t``)
+   * - ``nb_*_res_o``, ``nb_*_weight_o`` (residuals and weights of cycle ``t``)
      - ``t + 155``
-   * - ``nb_prev_res_i``, ``nb_next_res_i`` (residuals of cycle ``t``)
+   * - ``nb_*_res_i``, ``nb_*_weight_i`` (residuals and weights of cycle ``t``)
      - ``t + 155``, from the neighbor's output register
    * - ``res_i``, ``res_q``, ``res_phase``
      - ``t + 172``
 
 Each neighbor word holds two 16-bit residuals, the lower lane in bits 15:0:
 ``nb_prev_res_o`` carries lanes 1 and 0 of the partition, ``nb_next_res_o``
-lanes ``LANES-1`` and ``LANES-2``. A partition's ``nb_next_res_o`` drives the
-next partition's ``nb_prev_res_i``, and its ``nb_prev_res_o`` the previous
-partition's ``nb_next_res_i``.
+lanes ``LANES-1`` and ``LANES-2``. The weight ports carry the weights
+(``w``, 1 bit a lane) of the same two lanes, the lower lane in bit 0. A
+partition's ``nb_next_*_o`` drive the next partition's ``nb_prev_*_i``, and its
+``nb_prev_*_o`` the previous partition's ``nb_next_*_i``.
 
-The partition at index 0 takes ``nb_prev_res_i`` from the last partition of its
+The partition at index 0 takes ``nb_prev_*_i`` from the last partition of its
 polarization, whose lanes border lane 0 one cycle earlier; the partition at
-index 3 takes ``nb_next_res_i`` from the first partition, one cycle later.
+index 3 takes ``nb_next_*_i`` from the first partition, one cycle later. The
+receiving partition applies the window cuts at the first and last cycles of a
+superframe itself, so the outputs carry every cycle's residuals and weights
+unchanged.
 
 Registers
 ---------

@@ -12,8 +12,9 @@ turn.
 The algorithm is the multi-pilot estimator of "Experimental Demonstration of
 Multi-Pilot Aided Carrier Phase Estimation for DP-64QAM and DP-256QAM" (section
 "Multi-Pilot CPE Algorithm") with ``2K = 4`` pilots, two EM iterations and a
-five-symbol moving average. This specification fixes every step to the bit, so
-that the reference model and the RTL give identical outputs.
+five-symbol moving average in which only the reliable symbols count, with the
+interpolated phase as a prior. This specification fixes every step to the bit,
+so that the reference model and the RTL give identical outputs.
 
 Ports, registers and their timing are given in the interface manual.
 
@@ -39,8 +40,9 @@ a polarization carries ``N = 4*LANES = 8`` symbols per cycle.
 5. Each partition writes its lanes' samples into its SRAM on arrival and reads
    them ``D_mem = 92`` cycles later.
 6. Each lane interpolates the initial phase, runs two EM iterations, passes
-   the residual phase to the moving average, which takes the estimates it
-   lacks from the neighboring partitions, and derotates the sample.
+   the residual phase and its weight to the moving average, which takes the
+   estimates it lacks from the neighboring partitions, and derotates the
+   sample.
 7. The output stage collects the partitions and registers the results on the
    east edge.
 
@@ -86,7 +88,7 @@ Units
      - ``cpr_rotator``, ``cpr_soft_decision``, ``cpr_vectoring``
    * - partition
      - ``cpr_ma_filter``
-     - five-symbol moving average with neighbor exchange
+     - five-symbol weighted moving average with neighbor exchange
    * - both
      - ``cpr_clock_gate``, ``cpr_sync``
      - wrappers of the kit's ICG and of a two-flop synchronizer
@@ -157,7 +159,7 @@ the alignment holds.
    * - EM iteration 1
      - 28
      - ``R+30``
-   * - EM iteration 2 (residual register, neighbor outputs)
+   * - EM iteration 2 (residual and weight registers, neighbor outputs)
      - 28
      - ``R+58``
    * - moving average with exchange
@@ -407,7 +409,17 @@ EM iteration
   Iteration 1 uses ``theta = mu0`` and ``z0 = 0`` and gives ``delta1``.
   Iteration 2 uses ``theta = mu0 + delta1`` and ``z0 = delta1`` and gives the
   residual ``res = delta1 + delta2``, the lane's EM phase less its initial
-  phase.
+  phase, and the weight ``w = 1`` if its magnitude ``m >= 512``, else
+  ``w = 0``. Iteration 1's magnitude is not used.
+
+  ``m`` is about ``K*|r|*|x_hat|/64``, close to ``K*|x|^2/64``, and the
+  variance of ``res`` goes as ``1/|x|^2``. A weight of 1 marks the symbols
+  whose angle is worth averaging. Noise aside, these are all but the 16
+  innermost points of 64-QAM while ``NOISE_VAR`` is at most 1638 (``SOFT_GAIN``
+  of 1280 or more), and 196 of the 256 points of 256-QAM while ``NOISE_VAR`` is
+  at most 479 (``SOFT_GAIN`` of 2189 or more). A larger ``NOISE_VAR`` lowers
+  ``SOFT_GAIN``, so the soft decision pulls ``x_hat`` toward the midpoints
+  between levels and the set of points with ``w = 1`` changes.
 
 Soft decision
   For one dimension ``r`` with the bank's format (``d`` = 64 or 32, ``M`` = 8
@@ -429,17 +441,52 @@ Soft decision
   at the signal-to-noise ratios of both formats.
 
 Moving average
-  The filtered residual of symbol ``n`` is the mean of ``res`` over the
-  symbols ``n-2`` to ``n+2`` of the same superframe. With ``cnt`` members
-  (3, 4 or 5) and their sum ``sum``:
-  ``avg = (sum * RECIP[cnt]) >>> 16``, ``RECIP[3] = 21845``,
-  ``RECIP[4] = 16384``, ``RECIP[5] = 13107``.
+  The filtered residual ``avg`` of symbol ``n`` is a weighted mean over the
+  members ``n-2`` to ``n+2`` of the same superframe, in which each member has
+  the weight ``w`` of its own lane and the initial phase counts as two more
+  members with a residual of 0. With ``cnt`` the number of members with
+  ``w = 1`` (0 to 5) and ``sum`` the sum of their ``res``, each read as a
+  signed 16-bit number:
+
+  ``avg = (sum * RECIP[cnt]) >>> 8``, with
+  ``RECIP[cnt] = round(256/(cnt + 2))``: ``128, 85, 64, 51, 43, 37`` for
+  ``cnt = 0 .. 5``.
+
+  ``|sum|`` is at most 163,840 (19 bits), the product at most 6,062,080 (24
+  bits) and ``|avg|`` at most 23,680, so ``avg`` is a signed 16-bit number
+  without saturation. With ``cnt = 0``, ``avg = 0`` and the symbol keeps its
+  initial phase. The table is within 1.2% of ``1/(cnt + 2)``. The prior's
+  weight of two members is fixed. It was chosen from the model's figures
+  (testbench manual, section "Model self-test"), and a weight derived from the
+  noise and phase-noise variances would need a new configuration field in the
+  partition.
+
+  The prior pulls the estimate toward the initial phase. Where ``mu0`` is off
+  by ``e`` and every member measures that error, ``avg`` recovers about
+  ``e*cnt/(cnt + 2)``, and ``2/(cnt + 2)`` of the error stays in ``theta_f``:
+  2/7 with five members, 40% with three and all of it with none. This matters
+  most where ``mu0`` is furthest off, in the tail block held at ``mu_end`` and
+  under fast phase drift. There the weighted mean gives a lower RMS phase
+  error than an unweighted one, but can give a higher symbol error rate. The
+  fixed prior was checked with the model at ``linewidth * Ts = 2e-6``, close
+  to the largest that ``PN_VAR`` describes (``2.4e-6``), and at ``1e-5``
+  beyond it, with up to 197 symbols after the last pilot at ``P = 199``
+  (testbench manual, section "Model self-test").
+
   Averaging the residuals instead of the phases keeps phase wraps out of the
-  filter. A lane's window reaches two lanes into each neighbor partition.
-  Lanes ``N-2`` and ``N-1`` of cycle ``c`` border lanes 0 and 1 of cycle
-  ``c+1``, so the last partition of a polarization and its first exchange
-  across the cycle boundary. A symbol's window is cut at the first cycle
-  (``first``) and at the last cycle (``last``) of the superframe.
+  filter. A lane's window reaches two lanes into each neighbor partition,
+  whose ``res`` and ``w`` it receives. Lanes ``N-2`` and ``N-1`` of cycle
+  ``c`` border lanes 0 and 1 of cycle ``c+1``, so the last partition of a
+  polarization and its first exchange across the cycle boundary.
+
+  A symbol's window is cut at the first cycle (``first``) and at the last
+  cycle (``last``) of the superframe: a member outside the superframe is
+  absent, which is the same as ``w = 0``. At a first cycle lane 0 loses two
+  members and lane 1 one (lanes ``N-2`` and ``N-1`` of the cycle before), at
+  a last cycle lane ``N-1`` loses two and lane ``N-2`` one (lanes 0 and 1 of
+  the cycle after). A superframe holds at least 13 cycles, so no cycle is
+  both. Every other member is present, also across partitions within a
+  cycle.
 
 Final rotation
   ``theta_f = mu0 + avg``. ``(fx, fy) = rotate(ysi, ysq, -theta_f)``; the
@@ -577,10 +624,10 @@ Every partition port is registered with no logic between the register and
 the pin, so the partition's share of a path is one register, its wire and its
 port buffer, and the top takes the rest. The registers of the inputs and of
 ``res_`` lie within 20 um of their pins, since the clock-tree stage moves
-those that lie farther. The neighbor outputs ``nb_*_res_o`` come from
-the lanes' residual registers, which also feed the partition's own moving
-average and so stay with the lanes; their wire to the pin lies within the
-partition's share below.
+those that lie farther. The neighbor outputs ``nb_*_res_o`` and
+``nb_*_weight_o`` come from the lanes' residual and weight registers, which
+also feed the partition's own moving average and so stay with the lanes; their
+wire to the pin lies within the partition's share below.
 
 .. list-table::
    :header-rows: 1
@@ -628,7 +675,9 @@ area of 188,155 um2. The keep-out in the north-east corner is
 ``W/4 x H/3 = 153.36 x 102.24`` um, with placement and routing blockages on M1
 to M7. The channel between the rows is 7.56 um: a 1 um halo on each side and
 six rows of channel registers (about 1,350 registers of the top, at 70%
-density along 387 um), with the 128 neighbor wires on M4 and M6 crossing it.
+density along 387 um), with the neighbor links. The links 1-2 and 3-0 of both
+polarizations cross it, 272 wires, and the links 0-1 and 2-3 of each
+polarization turn in it, 136 wires side by side on M4 and M6.
 The channels between the columns are 2 um, halos only, since no cell and no
 wire below M6 runs along them. Both are within the 12 um that the
 requirements allow. The west strip, 68 um wide, holds the input stage, the

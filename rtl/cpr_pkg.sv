@@ -75,10 +75,11 @@ package cpr_pkg;
     9'd255, 9'd255, 9'd255, 9'd255, 9'd256, 9'd256, 9'd256, 9'd256
   };
 
-  // moving-average reciprocals, 2^-16
-  localparam logic [15:0] RECIP3 = 16'd21845;
-  localparam logic [15:0] RECIP4 = 16'd16384;
-  localparam logic [15:0] RECIP5 = 16'd13107;
+  // weighted moving average, RECIP[c] = round(256 / (c + PRIOR_WEIGHT))
+  localparam int WEIGHT_THRESHOLD = 512;
+  localparam int PRIOR_WEIGHT = 2;
+  localparam int RECIP_SHIFT = 8;
+  localparam logic [7:0] RECIP [6] = '{8'd128, 8'd85, 8'd64, 8'd51, 8'd43, 8'd37};
 
   // partition datapath
   localparam int LANE_INDEX_W = 4;

@@ -163,6 +163,11 @@ module cpr_model_check;
       $display("  FAIL: rms phase error %.4f rad above 0.05 rad", rms_final);
       failures++;
     end
+    if (rms_final > rms_mu0) begin
+      $display("  FAIL: rms phase error %.4f rad above the interpolated phase's %.4f rad", rms_final,
+               rms_mu0);
+      failures++;
+    end
     if (evm > 1.15 * evm_awgn) begin
       $display("  FAIL: EVM %.2f%% above 1.15 times the noise alone", evm);
       failures++;
@@ -177,12 +182,27 @@ module cpr_model_check;
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+
+    // reciprocal table against its generator
+    for (int c = 0; c < $size(RECIP); c++) begin
+      if (int'(RECIP[c]) != (512 / (c + PRIOR_WEIGHT) + 1) / 2) begin
+        $display("FAIL: RECIP[%0d] = %0d, not round(256/%0d)", c, RECIP[c], c + PRIOR_WEIGHT);
+        failures++;
+      end
+    end
+
     check_case(0, 22.0, 2e-6, 99, 4, 1000);
     check_case(0, 28.0, 2e-6, 99, 4, 1000);
     check_case(1, 28.0, 2e-6, 99, 4, 1000);
     check_case(0, 22.0, 2e-6, 49, 4, 1000);
     check_case(1, 28.0, 2e-6, 49, 4, 1000);
     check_case(1, 28.0, 2e-6, 199, 4, 1000);
+
+    // fast drift, where the set's PN_VAR saturates at 65535; the sparse case
+    // runs short superframes, each ending in a tail block of 198 symbols
+    check_case(0, 22.0, 1e-5, 49, 4, 1000);
+    check_case(0, 22.0, 1e-5, 199, 40, 174);
+
     if (failures == 0) $display("MODEL PASS");
     else $display("MODEL FAIL (%0d criteria missed)", failures);
     $finish;

@@ -191,10 +191,12 @@ package cpr_model_pkg;
     return distance >= 0 ? middle + shift : middle - shift;
   endfunction
 
-  // one em iteration, returns z_in plus the measured phase increment
+  // one em iteration, returns z_in plus the measured phase increment and the
+  // magnitude of r * conj(x_hat)
 
-  function automatic int em_iteration(int ys_i, int ys_q, int theta, int z_in,
-                                      int format, int soft_gain);
+  function automatic int em_iteration(input int ys_i, input int ys_q, input int theta,
+                                      input int z_in, input int format, input int soft_gain,
+                                      output int magnitude);
     int rx;
     int ry;
     int ri;
@@ -203,7 +205,6 @@ package cpr_model_pkg;
     int xq;
     int c;
     int s;
-    int magnitude;
     int phase;
     rotate(ys_i, ys_q, phase16(-theta), rx, ry);
     ri = int'(sat((rx + 4) >>> 3, SAMPLE_W));
@@ -232,6 +233,7 @@ package cpr_model_pkg;
     int mu_end;
     int mu0[];
     int residual[];
+    bit weight[];
     int average[];
     int theta[];
     int out_i[];
@@ -351,12 +353,14 @@ package cpr_model_pkg;
     // interpolation and em per symbol
     result.mu0 = new[symbols];
     result.residual = new[symbols];
+    result.weight = new[symbols];
     ys_i = new[symbols];
     ys_q = new[symbols];
     for (int n = 0; n < symbols; n++) begin
       int block;
       int offset;
       int delta;
+      int magnitude;
       block = n / cfg.spacing;
       offset = n - block * cfg.spacing;
       if (block < pilots - 1)
@@ -366,12 +370,14 @@ package cpr_model_pkg;
         result.mu0[n] = result.mu_end;
       ys_i[n] = scale_sample(sample_i[n]);
       ys_q[n] = scale_sample(sample_q[n]);
-      delta = em_iteration(ys_i[n], ys_q[n], result.mu0[n], 0, cfg.format, cfg.soft_gain);
+      delta = em_iteration(ys_i[n], ys_q[n], result.mu0[n], 0, cfg.format, cfg.soft_gain,
+                           magnitude);
       result.residual[n] = em_iteration(ys_i[n], ys_q[n], phase16(result.mu0[n] + delta),
-                                        delta, cfg.format, cfg.soft_gain);
+                                        delta, cfg.format, cfg.soft_gain, magnitude);
+      result.weight[n] = magnitude >= WEIGHT_THRESHOLD;
     end
 
-    // moving average of residuals and final rotation
+    // weighted moving average and final rotation
     result.average = new[symbols];
     result.theta = new[symbols];
     result.out_i = new[symbols];
@@ -380,19 +386,17 @@ package cpr_model_pkg;
     for (int n = 0; n < symbols; n++) begin
       longint sum;
       int count;
-      longint recip;
       int fx;
       int fy;
       sum = 0;
       count = 0;
       for (int m = n - 2; m <= n + 2; m++) begin
-        if (m >= 0 && m < symbols) begin
+        if (m >= 0 && m < symbols && result.weight[m]) begin
           sum += wrap(result.residual[m], RES_W);
           count++;
         end
       end
-      recip = count == 5 ? RECIP5 : (count == 4 ? RECIP4 : RECIP3);
-      result.average[n] = int'((sum * recip) >>> 16);
+      result.average[n] = int'((sum * longint'(RECIP[count])) >>> RECIP_SHIFT);
       result.theta[n] = phase16(result.mu0[n] + result.average[n]);
       rotate(ys_i[n], ys_q[n], phase16(-result.theta[n]), fx, fy);
       result.out_i[n] = int'(sat((fx + 4) >>> 3, SAMPLE_W));
