@@ -62,10 +62,10 @@ set_input_delay {*}$core_outside -max $input_budget [get_ports {smp_* bc_* cfg_*
 set_input_delay {*}$core_outside -min 0 [get_ports {smp_* bc_* cfg_*}]
 
 # neighbor exchange
-set_input_delay {*}$core_outside -max $input_budget [get_ports {nb_prev_res_i* nb_next_res_i*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {nb_prev_res_i* nb_next_res_i*}]
-set_output_delay {*}$core_outside -max $output_budget [get_ports {nb_prev_res_o* nb_next_res_o*}]
-set_output_delay {*}$core_outside -min 0 [get_ports {nb_prev_res_o* nb_next_res_o*}]
+set_input_delay {*}$core_outside -max $input_budget [get_ports nb_*_i*]
+set_input_delay {*}$core_outside -min 0 [get_ports nb_*_i*]
+set_output_delay {*}$core_outside -max $output_budget [get_ports nb_*_o*]
+set_output_delay {*}$core_outside -min 0 [get_ports nb_*_o*]
 
 # results
 set_output_delay {*}$core_outside -max $output_budget [get_ports res_*]

@@ -11,6 +11,7 @@ module cpr_em_stage
   input  logic [1:0]                 cfg_format,
   input  logic [2*SOFT_GAIN_W-1:0]   cfg_soft_gain,
   output logic [PHASE_W-1:0]         estimate,
+  output logic                       weight,
   output logic                       bank_delayed
 );
 
@@ -120,14 +121,16 @@ module cpr_em_stage
   end
 
   // phase of the product, added to the base, which the caller presents with
-  // the product, LAT_EM - LAT_VECTOR cycles after the sample
+  // the product, LAT_EM - LAT_VECTOR cycles after the sample, and the weight
+  // of its magnitude
   cpr_vectoring u_vectoring (
     .clk,
     .x(cosine_q),
     .y(sine_q),
     .z0(base),
     .magnitude(),
-    .phase(estimate)
+    .phase(estimate),
+    .weight
   );
 
 endmodule

@@ -19,6 +19,7 @@ module cpr_lane
   input  logic [1:0]                 cfg_format,
   input  logic [2*SOFT_GAIN_W-1:0]   cfg_soft_gain,
   output logic [RES_W-1:0]           residual,
+  output logic                       weight,
   input  logic [RES_W-1:0]           average,
   output logic signed [SAMPLE_W-1:0] result_i,
   output logic signed [SAMPLE_W-1:0] result_q,
@@ -117,6 +118,7 @@ module cpr_lane
     .cfg_format,
     .cfg_soft_gain,
     .estimate(first_estimate),
+    .weight(),
     .bank_delayed(second_bank)
   );
 
@@ -154,6 +156,7 @@ module cpr_lane
     .cfg_format,
     .cfg_soft_gain,
     .estimate(residual),
+    .weight,
     .bank_delayed()
   );
 

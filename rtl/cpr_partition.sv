@@ -21,8 +21,12 @@ module cpr_partition
   input  logic [1:0]                  cfg_index,
   input  logic [2*RES_W-1:0]          nb_prev_res_i,
   output logic [2*RES_W-1:0]          nb_prev_res_o,
+  input  logic [1:0]                  nb_prev_weight_i,
+  output logic [1:0]                  nb_prev_weight_o,
   input  logic [2*RES_W-1:0]          nb_next_res_i,
   output logic [2*RES_W-1:0]          nb_next_res_o,
+  input  logic [1:0]                  nb_next_weight_i,
+  output logic [1:0]                  nb_next_weight_o,
   output logic [SAMPLE_W*LANES-1:0]   res_i,
   output logic [SAMPLE_W*LANES-1:0]   res_q,
   output logic [OUT_PHASE_W*LANES-1:0] res_phase,
@@ -64,7 +68,9 @@ module cpr_partition
   logic [2*SOFT_GAIN_W-1:0]  cfg_soft_gain_q;
   logic [1:0]                cfg_index_q;
   logic [2*RES_W-1:0]        nb_prev_res_q;
+  logic [1:0]                nb_prev_weight_q;
   logic [2*RES_W-1:0]        nb_next_res_q;
+  logic [1:0]                nb_next_weight_q;
 
   always_ff @(posedge clk_core) begin
     bc_valid_q <= bc_valid;
@@ -84,7 +90,9 @@ module cpr_partition
     cfg_soft_gain_q <= cfg_soft_gain;
     cfg_index_q <= cfg_index;
     nb_prev_res_q <= nb_prev_res_i;
+    nb_prev_weight_q <= nb_prev_weight_i;
     nb_next_res_q <= nb_next_res_i;
+    nb_next_weight_q <= nb_next_weight_i;
   end
 
   // sample memory, lane j in bits 20j+19:20j as {q, i}
@@ -104,6 +112,7 @@ module cpr_partition
 
   // lanes
   logic [RES_W*LANES-1:0] residual;
+  logic [LANES-1:0]       weight;
   logic [RES_W*LANES-1:0] average;
 
   for (genvar j = 0; j < LANES; j++) begin : lane
@@ -132,6 +141,7 @@ module cpr_partition
       .cfg_format(cfg_format_q),
       .cfg_soft_gain(cfg_soft_gain_q),
       .residual(residual[RES_W*j +: RES_W]),
+      .weight(weight[j]),
       .average(average[RES_W*j +: RES_W]),
       .result_i(res_i[SAMPLE_W*j +: SAMPLE_W]),
       .result_q(res_q[SAMPLE_W*j +: SAMPLE_W]),
@@ -146,14 +156,19 @@ module cpr_partition
     .first(bc_first_q),
     .last(bc_last_q),
     .residual,
+    .weight,
     .prev_residual(nb_prev_res_q),
+    .prev_weight(nb_prev_weight_q),
     .next_residual(nb_next_res_q),
+    .next_weight(nb_next_weight_q),
     .average
   );
 
   // lower lane in the lower half
   assign nb_prev_res_o = residual[2*RES_W-1:0];
   assign nb_next_res_o = residual[RES_W*LANES-1 -: 2*RES_W];
+  assign nb_prev_weight_o = weight[1:0];
+  assign nb_next_weight_o = weight[LANES-1 -: 2];
 
   // chains are stitched in the layout
   assign scan_out = '0;

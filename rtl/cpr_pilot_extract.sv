@@ -119,7 +119,8 @@ module cpr_pilot_extract
     .y(vector_y),
     .z0('0),
     .magnitude(magnitude),
-    .phase(phase)
+    .phase(phase),
+    .weight()
   );
 
   // information, (mag * EGAIN) >> 16 in two product halves

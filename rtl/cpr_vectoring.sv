@@ -6,12 +6,14 @@ module cpr_vectoring
   input  logic signed [CORDIC_W-1:0] y,
   input  logic [PHASE_W-1:0]         z0,
   output logic [CORDIC_W-1:0]        magnitude,
-  output logic [PHASE_W-1:0]         phase
+  output logic [PHASE_W-1:0]         phase,
+  output logic                       weight
 );
 
   logic signed [CORDIC_W-1:0] x_q [CORDIC_STEPS+1];
   logic signed [CORDIC_W-1:0] y_q [CORDIC_STEPS];
   logic [PHASE_W-1:0]         z_q [CORDIC_STEPS+1];
+  logic signed [CORDIC_W-1:0] x_next [CORDIC_STEPS];
 
   // fold into the right half plane
   always_ff @(posedge clk) begin
@@ -25,9 +27,10 @@ module cpr_vectoring
     logic negative;
 
     assign negative = y_q[i][CORDIC_W-1];
+    assign x_next[i] = negative ? x_q[i] - (y_q[i] >>> i) : x_q[i] + (y_q[i] >>> i);
 
     always_ff @(posedge clk) begin
-      x_q[i+1] <= negative ? x_q[i] - (y_q[i] >>> i) : x_q[i] + (y_q[i] >>> i);
+      x_q[i+1] <= x_next[i];
       z_q[i+1] <= negative ? z_q[i] - ATAN[i] : z_q[i] + ATAN[i];
     end
 
@@ -40,5 +43,15 @@ module cpr_vectoring
 
   assign magnitude = x_q[CORDIC_STEPS];
   assign phase = z_q[CORDIC_STEPS];
+
+  // the threshold is taken after the last add, so that the weight is
+  // registered with the phase and not one cycle after it
+  logic weight_q;
+
+  always_ff @(posedge clk) begin
+    weight_q <= x_next[CORDIC_STEPS-1] >= CORDIC_W'(WEIGHT_THRESHOLD);
+  end
+
+  assign weight = weight_q;
 
 endmodule

@@ -18,7 +18,7 @@ export MAX_ROUTING_LAYER = M5
 export OUTLINE_UTILIZATION = 63
 export OUTLINE_ASPECT = 1.56
 export CORE_MARGIN = 1.08
-export PINS_SOUTH = {nb_prev_res_i* nb_prev_res_o*} {smp_*} {bc_*} {clk_core rst_core_n} {cfg_*} {res_*} {scan_*} {nb_next_res_o* nb_next_res_i*}
+export PINS_SOUTH = {nb_prev_res_i* nb_prev_weight_i* nb_prev_res_o* nb_prev_weight_o*} {smp_*} {bc_*} {clk_core rst_core_n} {cfg_*} {res_*} {scan_*} {nb_next_res_o* nb_next_weight_o* nb_next_res_i* nb_next_weight_i*}
 export PIN_LAYER_VERTICAL = M5
 export PIN_LAYER_HORIZONTAL = M4
 
