@@ -108,3 +108,40 @@ reset-sim-top: $(SIM_BUILD)/vt_models.v
 sim-selftest-partition sim-selftest-top: sim-selftest-%:
 	SIM_BUILD=$(SIM_BUILD) bash $(ROOT)/tests/scan_shift_selftest.sh $*
 	SIM_BUILD=$(SIM_BUILD) bash $(ROOT)/tests/reset_sim_selftest.sh $*
+
+# reference model alone against the channel's true phase, one run a seed.
+# Every seed runs before the verdict, which needs exit 0 and MODEL PASS as
+# the last line of each log. Seeds that give the same figures fail as well,
+# because then +seed did not reach the bench.
+MODEL_SEEDS ?= 1 2 3
+MODEL_FILES ?= $(addprefix $(ROOT)/,rtl/cpr_pkg.sv tb/cpr_model_pkg.sv tb/cpr_stim_pkg.sv tb/cpr_model_check.sv)
+SIM_M = $(SIM_BUILD)/model
+
+.PHONY: model-selftest
+model-selftest:
+	@mkdir -p $(SIM_M)
+	printf '%s\n' $(MODEL_FILES) > $(SIM_M)/files.f
+	cd $(SIM_M) && for seed in $(MODEL_SEEDS); do \
+	  $(SIM_EXE) sim $(SIM_OPTIONS) --top cpr_model_check -f files.f +seed=$$seed > seed$$seed.log 2>&1; \
+	  echo $$? > seed$$seed.exit; \
+	done
+	@cd $(SIM_M) && failed=0 && for seed in $(MODEL_SEEDS); do \
+	  verdict=$$(tail -n 1 seed$$seed.log); \
+	  if [ "$$verdict" = "MODEL PASS" ] && [ "$$(cat seed$$seed.exit)" = 0 ]; then \
+	    echo "seed $$seed: MODEL PASS"; \
+	  elif [[ "$$verdict" == "MODEL FAIL"* ]]; then \
+	    grep -E '^(64|256)-QAM|FAIL:' seed$$seed.log | grep -B1 'FAIL:' | grep -v '^--'; \
+	    echo "seed $$seed: $$verdict (exit $$(cat seed$$seed.exit))"; failed=1; \
+	  else \
+	    tail -20 seed$$seed.log; \
+	    echo "$(SIM_M)/seed$$seed.log: no verdict (exit $$(cat seed$$seed.exit))"; failed=1; \
+	  fi; \
+	  grep '^  rms phase error' seed$$seed.log > seed$$seed.figures; \
+	done; \
+	for first in $(MODEL_SEEDS); do for second in $(MODEL_SEEDS); do \
+	  if [ $$first -lt $$second ] && [ -s seed$$first.figures ] && cmp -s seed$$first.figures seed$$second.figures; then \
+	    echo "seeds $$first and $$second: the same figures"; failed=1; \
+	  fi; \
+	done; done; \
+	test $$failed = 0 || { echo "$(SIM_M): MODEL did not pass"; exit 1; }
+	@echo "MODEL PASS"
