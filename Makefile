@@ -38,7 +38,8 @@ P_REPORTS = $(PARTITION_BUILD)/reports/asap7/$(PARTITION)/base
 P_LISTS = $(PARTITION_BUILD)/lists
 P_KEYS = $(PARTITION_BUILD)/keys
 
-PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own goals run one after the other, also under make -j.
+PARTITION_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(PARTITION_BUILD) $(FLOW_TOOL)
 # Synthesis never picks a scan register; the layout may size the scan
 # registers that the floorplan swapped in, so its list leaves them out.
@@ -178,7 +179,7 @@ T_REPORTS = $(TOP_BUILD)/reports/asap7/$(TOP)/base
 T_KEYS = $(TOP_BUILD)/keys
 
 # the kit's files and the cell lists are the partition's, from the same kit
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) PARTITION_VIEWS=$(PARTITION_VIEWS) $(FLOW_TOOL)
 
 # synthesis
@@ -519,36 +520,61 @@ KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT_LEF)/fakeregfile_128x64.lef
 
-.PHONY: check check-lock check-function check-flow check-route check-early check-floorplan
-check: check-lock check-function check-flow check-route check-early check-floorplan check-slvt equiv-partition equiv-top
+# The steps run side by side under make -j: the function checks of both
+# levels beside the partition's flow, then the top's flow beside the
+# partition's own checks. CHECK_SIGNOFF_CORES and PNR_THREADS share the cores.
+CHECK_SIGNOFF_CORES ?= 4
+.PHONY: check check-lock check-function check-function-top check-function-partition check-flow check-route \
+  check-route-partition check-route-top check-early check-early-partition check-early-top \
+  check-floorplan check-floorplan-partition check-floorplan-top
+check: check-route check-function check-lock check-early check-floorplan check-slvt equiv-partition equiv-top
 	@echo "check: every step passed"
 
 check-lock:
 	cd $(ROOT) && signoff lock
 
-check-function:
-	cd $(ROOT) && signoff run signoff/cpr_top.toml --only lock,design,bench,mutants,coverage --out $(CHECK)/top_function
-	cd $(ROOT) && signoff run signoff/cpr_partition.toml --only lock,design,bench,mutants,coverage --out $(CHECK)/partition_function
+check-function: check-function-top check-function-partition
+
+check-function-top:
+	cd $(ROOT) && signoff run signoff/cpr_top.toml -j $(CHECK_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	  --out $(CHECK)/top_function
+
+check-function-partition:
+	cd $(ROOT) && signoff run signoff/cpr_partition.toml -j $(CHECK_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	  --out $(CHECK)/partition_function
 
 check-flow: final-partition views-partition final-top
 
-check-route: check-flow
-	python3 $(ROOT)/scripts/check_flow_result.py --level $(PARTITION) --figures $(P_ECO_REPORTS)/6_final_figures.rpt \
-	  --drc $(P_ECO_REPORTS)/5_route_drc.rpt --pending $(ROOT)/signoff/pending
-	python3 $(ROOT)/scripts/check_flow_result.py --level $(TOP) --figures $(T_ECO_REPORTS)/6_final_figures.rpt \
-	  --drc $(T_ECO_REPORTS)/5_route_drc.rpt --pending $(ROOT)/signoff/pending
+check-route: check-route-partition check-route-top
 	bash $(ROOT)/tests/flow_result_selftest.sh
 
-check-early: check-flow
-	cd $(ROOT) && signoff run signoff/cpr_partition.toml --early $(PARTITION_BUILD)/placed.def --out $(CHECK)/partition_early
-	cd $(ROOT) && signoff run signoff/cpr_top.toml --early $(TOP_BUILD)/placed.def --out $(CHECK)/top_early
+check-route-partition: final-partition
+	python3 $(ROOT)/scripts/check_flow_result.py --level $(PARTITION) --figures $(P_ECO_REPORTS)/6_final_figures.rpt \
+	  --drc $(P_ECO_REPORTS)/5_route_drc.rpt --pending $(ROOT)/signoff/pending
 
-check-floorplan: check-flow
+check-route-top: final-top
+	python3 $(ROOT)/scripts/check_flow_result.py --level $(TOP) --figures $(T_ECO_REPORTS)/6_final_figures.rpt \
+	  --drc $(T_ECO_REPORTS)/5_route_drc.rpt --pending $(ROOT)/signoff/pending
+
+check-early: check-early-partition check-early-top
+
+check-early-partition: final-partition
+	cd $(ROOT) && signoff run signoff/cpr_partition.toml -j $(CHECK_SIGNOFF_CORES) --early $(PARTITION_BUILD)/placed.def \
+	  --out $(CHECK)/partition_early
+
+check-early-top: final-top
+	cd $(ROOT) && signoff run signoff/cpr_top.toml -j $(CHECK_SIGNOFF_CORES) --early $(TOP_BUILD)/placed.def --out $(CHECK)/top_early
+
+check-floorplan: check-floorplan-partition check-floorplan-top
+	bash $(ROOT)/tests/floorplan_check_selftest.sh
+
+check-floorplan-partition: final-partition
 	python3 $(ROOT)/scripts/check_floorplan.py --level partition --def $(PARTITION_BUILD)/placed.def \
 	  --config $(PARTITION_CONFIG) $(CHECK_LEFS)
+
+check-floorplan-top: final-top
 	python3 $(ROOT)/scripts/check_floorplan.py --level top --def $(TOP_BUILD)/placed.def \
 	  --config $(TOP_CONFIG) $(CHECK_LEFS) $(T_VIEW_LEF)
-	bash $(ROOT)/tests/floorplan_check_selftest.sh
 
 # feed points of the top's drop check, at the bumps: the committed file must
 # equal the one made from the routed top
@@ -579,7 +605,7 @@ bench-selftest:
 	cd $(ROOT) && JOBS=4 bash tb/bench_selftest.sh
 
 signoff-own: bench-selftest check-floorplan check-slvt scan-shift-partition scan-shift-top reset-sim-partition reset-sim-top \
-  sim-selftest-partition sim-selftest-top flat-timing correlation correlation-selftest
+  sim-selftest-partition sim-selftest-top flat-timing correlation correlation-selftest model-selftest
 
 # SLVT share of each routed level, against the specification's 35%
 SLVT_LIMIT_PCT = 35
