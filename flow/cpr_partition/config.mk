@@ -17,6 +17,9 @@ export MAX_ROUTING_LAYER = M5
 # is sized at 63% of it to put the placed partition at the 64% target.
 export OUTLINE_UTILIZATION = 63
 export OUTLINE_ASPECT = 1.56
+# frozen with the RTL (run r07), and held since: the top's die plan and the
+# specification's outline rest on it
+export OUTLINE_CORE = 93.798 146.34
 export CORE_MARGIN = 1.08
 export PINS_SOUTH = {nb_prev_res_i* nb_prev_weight_i* nb_prev_res_o* nb_prev_weight_o*} {smp_*} {bc_*} {clk_core rst_core_n} {cfg_*} {res_*} {scan_*} {nb_next_res_o* nb_next_weight_o* nb_next_res_i* nb_next_weight_i*}
 export PIN_LAYER_VERTICAL = M5

@@ -43,6 +43,19 @@ set width [expr {ceil($width / $column - 1e-9) * $column}]
 set height [expr {max($core_area / $width, [pin_span west], [pin_span east])}]
 set height [expr {ceil($height / $row - 1e-9) * $row}]
 
+# Once the outline is frozen, the level above is built around it, so the
+# frozen core stands as long as it holds what the derivation asks for.
+if {[info exists ::env(OUTLINE_CORE)]} {
+  lassign $::env(OUTLINE_CORE) frozen_width frozen_height
+  puts [format "outline: derived core %.2f x %.2f um, frozen core %.2f x %.2f um" $width $height $frozen_width $frozen_height]
+  if {$width > $frozen_width + 1e-6 || $height > $frozen_height + 1e-6
+      || $frozen_width * $frozen_height < $core_area - 1e-6} {
+    error "the derived core ($width x $height um, [format %.1f $core_area] um2) exceeds the frozen core ($frozen_width x $frozen_height um)"
+  }
+  set width $frozen_width
+  set height $frozen_height
+}
+
 foreach master [lsort -unique $macros] {
   set macro_width [expr {[$master getWidth] / double($dbu)}]
   set macro_height [expr {[$master getHeight] / double($dbu)}]
