@@ -5,7 +5,7 @@
 # of the period of that mean at every corner. The tree builder balances the
 # tree as a whole, so a far branch can bring its port registers in late as a
 # group (run r11: the output stage, 22 to 42 ps after the mean at SS, against
-# 34.5 ps). Such a branch takes its lateness from chains of tree buffers, each
+# 34.5 ps). Every scene that the flow loads is judged. Such a branch takes its lateness from chains of tree buffers, each
 # feeding the next alone, that only balance levels. This stage takes buffers
 # out of such chains in the branches whose port registers are late, one at a
 # time, while every port register below stays within the bound on the early
@@ -26,12 +26,12 @@ foreach corner_scene [sta::scenes] {
 }
 
 set ::block [ord::get_db_block]
-set ::scene [lindex [sta::scenes] 0]
 set block $::block
+set scenes [sta::scenes]
 
-# rising clock arrival at a pin in the slow scene, midway between early and late
-proc arrival {pin clock} {
-  with_output_to_variable text {report_arrival -scene $::scene -digits 3 $pin}
+# rising clock arrival at a pin in one scene, midway between early and late
+proc arrival {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   set head "($clock ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
@@ -122,30 +122,30 @@ proc sinks_below {inst} {
   return $sinks
 }
 
-# figures of one clock: mean over the top's registers, the port registers'
-# offsets from it, and those beyond the target
-proc port_offsets {clock} {
+# figures of one clock in one scene: mean over the top's registers, the port
+# registers' offsets from it, and those beyond the target
+proc port_offsets {clock scene} {
   set registers [register_pins $clock]
   set total 0.0
   foreach pin $registers {
-    set total [expr {$total + [arrival $pin $clock]}]
+    set total [expr {$total + [arrival $pin $clock $scene]}]
   }
   set mean [expr {$total / [llength $registers]}]
   set offsets [dict create]
   foreach pin [port_register_pins $clock $registers] {
-    dict set offsets [get_full_name $pin] [expr {[arrival $pin $clock] - $mean}]
+    dict set offsets [get_full_name $pin] [expr {[arrival $pin $clock $scene] - $mean}]
   }
   list $mean $offsets [llength $registers]
 }
 
-proc report_offsets {stage clock mean offsets count limit} {
+proc report_offsets {stage clock scene mean offsets count limit} {
   set values [dict values $offsets]
   set over 0
   foreach value $values {
     if {abs($value) > $limit} { incr over }
   }
-  puts [format "port_skew %s %s: mean %.2f ps over %d registers, %d port registers from %+.2f to %+.2f ps, %d beyond %.2f ps" \
-    $stage $clock $mean $count [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $over $limit]
+  puts [format "port_skew %s %s %s: mean %.2f ps over %d registers, %d port registers from %+.2f to %+.2f ps, %d beyond %.2f ps" \
+    $stage $clock [$scene name] $mean $count [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $over $limit]
 }
 
 set period [get_property [get_clocks $::env(PORT_SKEW_CLOCK)] period]
@@ -153,17 +153,29 @@ set limit [expr {$::env(PORT_SKEW_LIMIT_PCT) / 100.0 * $period}]
 set target [expr {$limit - $::env(PORT_SKEW_MARGIN)}]
 set clock $::env(PORT_SKEW_CLOCK)
 
-lassign [port_offsets $clock] mean offsets count
-report_offsets before $clock $mean $offsets $count $limit
+# offsets in every scene, since a branch late at one corner can be the
+# latest at another (r13: 26.8 ps at SS but 33.0 ps at FF)
+set offsets [dict create]
+foreach scene $scenes {
+  lassign [port_offsets $clock $scene] mean scene_offsets count
+  report_offsets before $clock $scene $mean $scene_offsets $count $limit
+  dict set offsets [$scene name] $scene_offsets
+}
 
 # The choice is made on the routed tree's own timing, once: a buffer that its
 # driver feeds alone and that stands within PORT_SKEW_NEAR um of it, so that
 # no unbuffered wire grows, comes out if some port register below it is still
-# late and none would become too early, counting what the buffers taken out
-# above it already give.
+# late in some scene and none would become too early in any, counting what
+# the buffers taken out above it already give.
+proc late_in_any {offsets sink target} {
+  dict for {name scene_offsets} $offsets {
+    if {[dict exists $scene_offsets $sink] && [dict get $scene_offsets $sink] > $target} { return 1 }
+  }
+  return 0
+}
 set late_count 0
-dict for {pin offset} $offsets {
-  if {$offset > $target} { incr late_count }
+foreach sink [dict keys [dict get $offsets [[lindex $scenes 0] name]]] {
+  if {[late_in_any $offsets $sink $target]} { incr late_count }
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set candidates {}
@@ -183,12 +195,15 @@ if {$late_count > 0} {
     set sinks [sinks_below $inst]
     set covered 0
     foreach sink $sinks {
-      if {[dict exists $offsets $sink] && [dict get $offsets $sink] > $target} { incr covered }
+      if {[late_in_any $offsets $sink $target]} { incr covered }
     }
     if {$covered == 0} continue
     set name [$inst getName]
-    set delay [expr {[arrival [get_pins $name/Y] $clock] - [arrival [get_pins $name/A] $clock]}]
-    lappend candidates [list $covered $inst $delay $sinks]
+    set delays [dict create]
+    foreach scene $scenes {
+      dict set delays [$scene name] [expr {[arrival [get_pins $name/Y] $clock $scene] - [arrival [get_pins $name/A] $clock $scene]}]
+    }
+    lappend candidates [list $covered $inst $delays $sinks]
   }
 }
 
@@ -196,20 +211,30 @@ global_route -start_incremental
 set removed {}
 set advance [dict create]
 foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
-  lassign $candidate covered inst delay sinks
+  lassign $candidate covered inst delays sinks
   set still_late 0
   set fits 1
   foreach sink $sinks {
-    if {![dict exists $offsets $sink]} continue
-    set now [expr {[dict get $offsets $sink] - ([dict exists $advance $sink] ? [dict get $advance $sink] : 0)}]
-    if {$now > $target} { incr still_late }
-    if {$now - $delay < -$target} { set fits 0 }
+    set late 0
+    dict for {scene_name delay} $delays {
+      set scene_offsets [dict get $offsets $scene_name]
+      if {![dict exists $scene_offsets $sink]} continue
+      set key $scene_name,$sink
+      set now [expr {[dict get $scene_offsets $sink] - ([dict exists $advance $key] ? [dict get $advance $key] : 0)}]
+      if {$now > $target} { set late 1 }
+      if {$now - $delay < -$target} { set fits 0 }
+    }
+    incr still_late $late
   }
   if {$still_late == 0 || !$fits} continue
   foreach sink $sinks {
-    dict incr advance $sink 0
-    dict set advance $sink [expr {[dict get $advance $sink] + $delay}]
+    dict for {scene_name delay} $delays {
+      set key $scene_name,$sink
+      dict incr advance $key 0
+      dict set advance $key [expr {[dict get $advance $key] + $delay}]
+    }
   }
+  set delay [dict get $delays [[lindex $scenes 0] name]]
 
   # the buffer's loads join its input net, whose wires go
   set name [$inst getName]
@@ -248,8 +273,10 @@ if {[llength $removed] > 0} {
     read_spef -corner [$corner_scene name] $::env(RESULTS_DIR)/5_3_skew.spef
   }
 }
-lassign [port_offsets $clock] mean offsets count
-report_offsets after $clock $mean $offsets $count $limit
+foreach scene $scenes {
+  lassign [port_offsets $clock $scene] mean scene_offsets count
+  report_offsets after $clock $scene $mean $scene_offsets $count $limit
+}
 puts "port_skew: [llength $removed] tree buffers taken out: $removed"
 
 orfs_write_db $::env(RESULTS_DIR)/5_0_eco_in.odb
