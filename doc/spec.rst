@@ -663,21 +663,29 @@ swap, with the SRAM, at 63%: repair at placement adds about 2%, which brings
 the placed partition to the 64% target. Its height is 1.56 times its width,
 the shape at which two rows of partitions and the west strip fill the west
 three quarters of a die twice as wide as tall. With a core margin of 1.08 um
-the partition is 95.958 x 148.5 um (placed run r07). Its pins lie on the south
-edge on M5, ``nb_prev_`` westmost and ``nb_next_`` eastmost, and the SRAM
-stands at R0 flush with the north-east corner, its pins facing west to the
-logic, with room in front of them for five hold buffers an input.
+the partition is 95.958 x 148.5 um (placed run r07). The outline was frozen
+there with the RTL. The weighted moving average (run r14) gives 8,344 um2 of
+cells after the scan swap, against 8,365 um2 at the freeze, and so a core of
+93.69 x 146.34 um by the same rule, which the frozen core of 93.80 x 146.34
+um holds at 62.8%. The partition's outline therefore stays. Its pins lie on
+the south edge on M5, ``nb_prev_`` westmost and ``nb_next_`` eastmost, and
+the SRAM stands at R0 flush with the north-east corner, its pins facing west
+to the logic, with room in front of them for five hold buffers an input.
 
 The die follows from the partitions. Its height is two partitions, the
 channel between the rows and the core margins:
-``H = 2 x 148.5 + 7.56 + 2 x 1.08 = 306.72`` um, and ``W = 2H = 613.44`` um, an
-area of 188,155 um2. The keep-out in the north-east corner is
-``W/4 x H/3 = 153.36 x 102.24`` um, with placement and routing blockages on M1
-to M7. The channel between the rows is 7.56 um: a 1 um halo on each side and
-six rows of channel registers (about 1,350 registers of the top, at 70%
-density along 387 um), with the neighbor links. The links 1-2 and 3-0 of both
-polarizations cross it, 272 wires, and the links 0-1 and 2-3 of each
-polarization turn in it, 136 wires side by side on M4 and M6.
+``H = 2 x 148.5 + 7.83 + 2 x 1.08 = 306.99`` um, and ``W = 2H = 613.98`` um, an
+area of 188,486 um2. The keep-out in the north-east corner is
+``W/4 x H/3 = 153.495 x 102.33`` um, with placement and routing blockages on M1
+to M7. The channel between the rows is 7.83 um, a whole number of 0.27 um
+rows: a 1 um halo on each side, seven rows of channel registers (1,350
+registers of the top, 492 um2 at 70% density along 387 um) and the neighbor
+links. The links 1-2 and 3-0 of both polarizations cross it, 272 wires, and
+the links 0-1 and 2-3 of each polarization turn in it, 68 wires on each side
+on M4 and M6, which take 3.73 um. With the residuals alone (64 wires a side,
+3.51 um) the channel was 7.56 um and the die 613.44 x 306.72 um (188,155
+um2), the outline at the RTL freeze; the weight bits of the exchange add one
+row to the channel.
 The channels between the columns are 2 um, halos only, since no cell and no
 wire below M6 runs along them. Both are within the 12 um that the
 requirements allow. The west strip, 68 um wide, holds the input stage, the
