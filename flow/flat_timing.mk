@@ -4,7 +4,8 @@
 FLAT_TIMING_OUT ?= $(BUILD)/flat_timing
 FLAT_TIMING_THREADS ?= 4
 
-# A session of the flat top takes about 8 GB, so they run one at a time.
+# A session of the flat top takes about 7 GB and 15 to 19 minutes, so they
+# run one at a time.
 FLAT_TIMING_JOBS ?= 1
 
 # The SRAM has a typical view only, so both corners read it and their figures

@@ -1,204 +1,79 @@
 Flat timing of the routed top with its eight partitions
 =======================================================
 
-The routed top of r09 was timed flat, with its eight partitions read from
-the netlist and parasitics of r08's routed partition instead of from the
-partition's timing views. ``make flat-timing`` runs ``scripts/flat_timing.sh``,
-which opens one OpenSTA session (``sta`` 3.1.0, 4 threads) for each mode and
-corner. Each session links the top's final netlist with the partition's, reads
-the top's SPEF and then the partition's SPEF once for each instance
-(``read_spef -path u_part_x0`` and so on), and reads the top's constraints in
-its mode. The SRAM has a typical view only, which both corners read with the
-partition's 10% derate on it, so figures of paths through the SRAM are
-estimates. Parasitics are those of the flow's final extraction.
+The routed top is timed flat, with its eight partitions read from the
+partition's routed netlist and parasitics instead of from its timing views.
+``make flat-timing`` runs ``scripts/flat_timing.sh``, which opens one
+OpenSTA session (``sta`` 3.1.0, 4 threads) for each mode and corner, one at
+a time. Each session links the top's final netlist with the partition's,
+reads the top's SPEF and then the partition's SPEF once for each instance
+(``read_spef -path u_part_x0`` and so on), and reads the top's constraints
+in its mode, which hold ``scan_en`` at the port (0 in func, 1 in shift). The
+SRAM has a typical view only, which both corners read with the partition's
+10% derate on it, so figures of paths through the SRAM are estimates.
+Parasitics are those of the flow's final extraction at both levels.
 
-.. list-table:: Files read
-   :header-rows: 1
+A session fails on a loaded net without parasitics, a warning of the link,
+any check_setup finding, an unconstrained endpoint, a register that gets no
+active clock edge, and negative setup or hold slack. When both modes run,
+the rising clock arrival at every clock gate's output must also be the same
+in func and shift at each corner.
 
-   * - File
-     - SHA-256 (first 12 digits)
-   * - ``build/cpr_top/final.v`` (r09)
-     - 500b4fe17fb1
-   * - ``build/cpr_top/final.spef`` (r09)
-     - ceaf2b3b8077
-   * - ``build/cpr_partition/final.v`` (r08)
-     - ff4d9ee7d309
-   * - ``build/cpr_partition/final.spef`` (r08)
-     - 693daf05bab7
-   * - ``constraints/cpr_top.sdc`` (commit c980a2d)
-     - eb2e68608b7d
-   * - ``build/cpr_partition/cpr_partition_slow.lib`` (r08, views' run)
-     - 18292da942c9
-   * - ``build/cpr_partition/cpr_partition_fast.lib`` (r08, views' run)
-     - 655881193911
+Clock gates in the shift mode
+-----------------------------
 
-Every net with a load was annotated. The 1,380 drivers without parasitics
-have no load: unused carry outputs of full adders (127 in each partition and
-172 at the top, 5 of which the netlist leaves unconnected) and the 24 SRAM
-read bits that each partition does not use. A session took 9 to 16 minutes
-and at most 7.2 GB, and the four took 50 minutes.
+The kit's clock gate (``ICGx1_ASAP7_75t_R``) has three arcs from CLK to
+GCLK: an unconditional one with both edges and two falling-only ones, one of
+them under the condition ``ENA + !ENA * SE``. Once that condition is
+constant 1 the timer drops the unconditional arc, as it does for any default
+arc beside a true conditional one, and only the falling edge passes. With
+``scan_en`` held at 1 on the port, a three-cell test design reads::
+
+    u_gate CLK GCLK constant SE=1
+    u_gate CLK GCLK when: !ENA*!SE constant SE=1
+    Warning: There is 1 unconstrained endpoint.
+
+The register behind the gate then has only a falling clock, which
+check_setup does not report as unclocked. On the flat top of r09 this left
+196,385 endpoints unconstrained. The script then held ``scan_en`` at the
+scan registers' SE pins instead of the port, which left the gates' SE pins
+timed against the crossings' one-period maximum delay, and the shift mode
+failed at SS by up to 3,450 ps on the 17 clock gates' SE pins, paths that
+the mode does not have.
+
+The script now keeps the mode's case on the port. Every clock gate test
+enable that the case holds at 1 is then set to don't-care
+(``set_logic_dc``), so the gate keeps all three arcs, as in the functional
+mode, where ENA is free and SE is 0. The test enable itself stays untimed
+as every pin held by the mode, and the script counts these pins apart from
+the unconstrained endpoints. The timer reports each one as a warning, which
+the script expects exactly once for each released pin::
+
+    Warning 1521: propagated logic value 1 differs from constraint value of X
+    on pin u_part_x0/lane[0].u_lane.u_clock_gate.u_gate/SE.
+
+No path exception is added. The gate's only rising arc is the same in both
+modes, so the edge that clocks the registers behind it has the functional
+mode's delay, and only the falling edge takes the worse of the three tables.
+The run shows it: the 17 gate outputs have the same
+rising arrival in func and shift at both corners, from 125.65 ps (min, SS) at
+``u_ahb.u_bank_gate`` to 409.28 ps (max, SS) in ``u_part_y2``. The script
+also counts every register whose clock pin gets no clock arrival on the
+edge that clocks it, and fails on any.
+
+Two other ways were tried on the test design and dropped. A generated clock
+on GCLK with the clock port as source got no source latency (0 ps at the
+register, against 14.5 ps through the gate), because the timer finds the
+insertion through the same disabled arc. One with the gate's CLK pin as
+source did not return from check_setup within 20 s.
 
 Results
 -------
 
-.. list-table:: Flat timing, ps
-   :header-rows: 1
-
-   * - Mode
-     - Corner
-     - Setup WNS
-     - Setup TNS
-     - Hold WNS
-     - Unconstrained endpoints
-     - Result
-   * - func
-     - SS
-     - +5.70
-     - 0
-     - +21.08
-     - 0
-     - pass
-   * - func
-     - FF
-     - +214.17
-     - 0
-     - +6.92
-     - 0
-     - pass
-   * - shift
-     - SS
-     - +394.86
-     - 0
-     - +21.08
-     - 196,385
-     - fail
-   * - shift
-     - FF
-     - +549.93
-     - 0
-     - +6.92
-     - 196,385
-     - fail
-
-In the functional mode every check is met. The worst setup path lies inside
-a partition and the worst hold paths lie in the top's smoother. The same top
-was also timed with the partitions as their timing views (the way the top's
-sign-off reads them), with the same script and constraints, and the partition
-alone with its own constraints, whose register to register paths were
-reported apart from its port paths. The table sorts the functional figures by
-where the path runs.
-
-.. list-table:: Functional mode by kind of path, worst slack in ps
-   :header-rows: 1
-
-   * - Paths
-     - Check
-     - Partition alone
-     - Top with views
-     - Flat
-   * - inside one partition, register to register
-     - setup at SS
-     - +5.70
-     - n/a
-     - +5.70
-   * -
-     - hold at SS
-     - +26.31
-     - n/a
-     - +26.31
-   * -
-     - hold at FF
-     - +10.06
-     - n/a
-     - +10.06
-   * - the partition's ports, at its own budgets
-     - setup at SS
-     - +2.82
-     - n/a
-     - n/a
-   * -
-     - hold at FF
-     - +2.12
-     - n/a
-     - n/a
-   * - across a partition's boundary
-     - setup at SS
-     - n/a
-     - +72.38
-     - +73.18
-   * -
-     - hold at SS
-     - n/a
-     - +65.87
-     - +65.81
-   * -
-     - hold at FF
-     - n/a
-     - +24.63
-     - +24.43
-   * - within the top
-     - setup at SS
-     - n/a
-     - +10.73
-     - +10.73
-   * -
-     - hold at FF
-     - n/a
-     - +6.92
-     - +6.92
-
-Inside a partition the flat run gives the partition's own register to
-register figures to the hundredth of a picosecond, because each inner tree
-hangs from the top's tree and the common part of the launch and capture clock
-paths is removed. Across the boundary the views read hold 0.06 ps better than the flat
-run at SS and 0.20 ps better at FF, and setup 0.8 ps worse at SS and 3.6 ps
-worse at FF. The worst hold paths across the boundary leave ``u_part_y2`` for
-the top's result registers::
-
-    hold FF  24.43  u_part_y2 -> top  u_part_y2/lane[1].u_lane.u_final_rotator.rotated_y[5]$_DFF_P_/QN
-                                      -> result_y_q_q[55]$_DFF_P_/D
-
-and the worst setup paths enter ``u_part_x0`` from the scan inputs. The
-partition's own port budgets give the tightest figures of all (hold at FF
-+2.12 ps on ``bc_slope_a[9]``, whose budget has the input launched at the mean
-clock arrival with no delay), while every path into or out of a partition
-holds at least +24.43 ps behind the top's registers. In the functional mode
-the flat run counts the top's port budgets from a partition register near
-the mean clock arrival, and the views' run from a top register.
-
-Shift mode
-----------
-
-Shift mode fails on unconstrained endpoints in the flat run, in the views'
-run and in the partition alone::
-
-    flat, shift:                Warning: There are 196385 unconstrained endpoints.
-    top with views, shift:      Warning: There are 41 unconstrained endpoints.
-    partition alone, shift:     Warning: There are 24543 unconstrained endpoints.
-
-The constraints hold ``scan_en`` at 1 by case analysis on the port, and the
-constant reaches the SE pin of every clock gate. The timer then disables the
-clock gate's arc from CLK to GCLK::
-
-    lane[0].u_lane.u_clock_gate.u_gate CLK GCLK constant SE=1
-
-so the registers behind a clock gate have no clock in shift mode, and their
-pins and the scan paths that they launch are not timed. The shift-mode slack
-above covers the other registers only. In the partition alone, setting the
-case analysis on the scan registers' 13,178 SE pins instead of the port
-leaves the clock gates' SE pins free and every endpoint constrained, and the
-shift-mode hold at FF then reads +2.12 ps where it read +10.50 ps. Sign-off
-times the registers behind a clock gate with the enable held at 1, and its
-constrained check passes at both levels, so the constraints stay as they are.
-The flat check now moves the case to the scan registers' SE pins in shift
-mode itself. The figures of the table above are from before that change, and
-the flat shift mode has not been run with it yet.
-
-On the present layouts
-----------------------
-
-``make flat-timing`` ran again on the top of r13 with the partition of r11,
-after the shift mode's rework, with the same script at its present state.
+The sessions read the top of r13 and the partition of r11, with the script
+as changed here on commit 303e6ba, whose top constraints are those that
+r13 was built with, and the same arguments as ``make flat-timing`` apart
+from the output folder.
 
 .. list-table:: Files read
    :header-rows: 1
@@ -215,93 +90,202 @@ after the shift mode's rework, with the same script at its present state.
      - 9bc8da7542e7
    * - ``constraints/cpr_top.sdc``
      - eb2e68608b7d
-   * - ``build/cpr_partition/cpr_partition_slow.lib`` (r11)
-     - 50bd90f8423c
-   * - ``build/cpr_partition/cpr_partition_fast.lib`` (r11)
-     - d0a9f1e4abd6
 
-.. list-table:: Flat timing on r13 and r11, ps
+.. list-table:: Flat timing on top r13 and partition r11, ps
    :header-rows: 1
 
    * - Mode
      - Corner
      - Setup WNS
+     - Setup TNS
      - Hold WNS
-     - Across a partition's boundary, setup / hold
+     - Hold TNS
+     - Failing endpoints
      - Unconstrained endpoints
+     - Unclocked registers
+     - Session, s
+     - Peak memory, GB
      - Result
    * - func
      - SS
      - +4.51
-     - +18.89
-     - +26.48 / +88.94
      - 0
+     - +18.89
+     - 0
+     - 0
+     - 0
+     - 0
+     - 973
+     - 6.9
      - pass
    * - func
      - FF
      - +176.64
-     - +6.10
-     - +176.64 / +23.94
      - 0
+     - +6.10
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1,115
+     - 6.9
      - pass
    * - shift
      - SS
-     - -3,450.26 (17 endpoints)
-     - +18.89
-     - -3,450.26 / +88.94
+     - +371.01
      - 0
-     - fail
+     - +18.89
+     - 0
+     - 0
+     - 0
+     - 0
+     - 864
+     - 6.8
+     - pass
    * - shift
      - FF
-     - not finished in this session
-     -
-     -
-     -
-     -
+     - +545.55
+     - 0
+     - +6.10
+     - 0
+     - 0
+     - 0
+     - 0
+     - 931
+     - 6.8
+     - pass
 
-Every net with a load was annotated (1,348 drivers without a load). Each
-functional session took 17 to 20 minutes. The worst functional setup path
-(+4.51 ps at SS) lies in the top's smoother, inside a partition the worst is
-+15.54 ps; the worst hold path (+6.10 ps at FF) runs within the top's
-smoother (``u_smoother_y.g3_q[7][9]`` to ``sum2_q[8][0]``), the same endpoint
-as the top's sign-off (+6.2 ps).
+Each session timed 123,398 registers, all of them clocked. Every net with a
+load was annotated (1,348 drivers without a load). In shift the 17 released
+test enables are the only endpoints without an arrival.
 
-The shift mode fails at SS on 17 endpoints, the SE pins of the partitions'
-clock gates, by up to 3,450 ps::
+.. list-table:: Shift mode at SS before and after, ps
+   :header-rows: 1
 
-    Startpoint: scan_en (input port clocked by clk_fabric)
-    Endpoint: u_part_y1/lane[0].u_lane.u_clock_gate.u_gate/SE (ICGx1_ASAP7_75t_R)
-       4059.71   data arrival time
-        689.60   max_delay
-       -80.15    library setup time
-     -3450.26    slack (VIOLATED)
+   * - Script
+     - Setup WNS
+     - Setup TNS
+     - Failing endpoints
+     - Hold WNS
+   * - case on the scan registers' SE pins
+     - -3,450.26
+     - -41,354.42
+     - 17
+     - +18.89
+   * - case on the port, gates' test enables released
+     - +371.01
+     - 0
+     - 0
+     - +18.89
 
-The script holds ``scan_en`` constant at the scan registers' SE pins in
-shift, where sign-off holds the port itself, so the clock gates' SE pins
-stay timed, and the top's constraints bound ``scan_en`` against the fabric
-clock with the crossings' maximum delay of one core period, which a
-4 ns distribution through the top and the partition cannot meet. The failure
-comes from that difference of the script from sign-off's mode, as far as this
-path shows; the script was not changed in this session and the miss stands.
-The fast corner's shift session had not finished when the session ended.
+The worst shift setup path is a fabric to core crossing within its
+one-period maximum delay (``u_ahb.cfg_set_q[34]`` to
+``u_config.bank0_q[34]``, 284.68 ps of 689.60 ps). In both modes the worst
+hold paths lie in the top's smoother, at SS from ``u_smoother_y.h4_q[7][17]``
+to ``slice3_q[8][24]`` and at FF from ``u_smoother_y.g3_q[7][9]`` to
+``sum2_q[8][0]``, the same endpoint as the top's sign-off (+6.2 ps). The
+functional figures did not change with the script.
+
+The four sessions took 65 minutes one after another, 6.9 GB at most. Most
+of a session goes to reading the constraints (220 to 360 s, where the port
+budgets take the mean clock arrival and so time the whole design),
+check_setup (150 to 180 s) and the reports of the paths through a
+partition's boundary (250 to 380 s).
+
+Hold inside a partition
+-----------------------
+
+Each worst hold path that starts and ends inside one partition instance,
+among the 5,000 worst endpoints of the flat run, was compared with the
+partition's own sign-off run (slack of the same endpoint and startpoint, read
+from the run's timing reports under ``build/signoff/cpr_partition``).
+
+.. list-table:: Hold inside a partition, flat against the partition's sign-off, ps
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Flat, worst
+     - Sign-off, worst register to register
+     - Paths compared
+     - Largest loss in the flat run
+   * - func
+     - SS
+     - +27.29
+     - +27.28
+     - 3,737
+     - 0.47
+   * - func
+     - FF
+     - +10.22
+     - +10.21
+     - 4,349
+     - 0.29
+   * - shift
+     - SS
+     - +27.29
+     - +27.28
+     - 3,737
+     - 0.47
+   * - shift
+     - FF
+     - +10.22
+     - +10.21
+     - 4,349
+     - 0.29
+
+The two modes give the same figures inside a partition, at both levels.
+The worst path is the same at both levels (``qi_high_q[6]`` to the SI pin of
+``qi_high_q[5]`` in ``lane[0].u_lane.u_second_iteration``). The largest loss
+at SS is on ``u_ma_filter.average[1]`` to
+``lane[0].u_lane.u_final_phase_delay.stage_q[32][0]`` in ``u_part_x0``, and at
+FF on ``lane[0].u_lane.u_second_phase_delay.stage_q[3][0]`` to
+``lane[0].u_lane.u_first_iteration.u_rotator.z_q[1][9]``, both paths with
+more than 12 ps of slack. The partition's flow should keep a hold margin of
+at least 0.5 ps at SS and 0.3 ps at FF for flat timing. The flat run reads
+the flow's extraction and sign-off its own, so part of these differences
+comes from the extraction.
+
+Earlier runs
+------------
+
+The first flat run read the top of r09 with the partition of r08. Its
+functional mode passed (setup +5.70 ps at SS, hold +6.92 ps at FF), and its
+shift mode failed on 196,385 unconstrained endpoints, the registers behind
+the clock gates. Inside a partition the flat run then gave the partition's
+own register to register figures to the hundredth of a picosecond, and
+across the boundary the views read hold 0.06 ps better than the flat run at
+SS and 0.20 ps better at FF, and setup 0.8 ps worse at SS and 3.6 ps worse
+at FF. On r13 and r11 the script with the case on the scan registers' SE
+pins failed the shift mode at SS as in the table above, and its FF shift
+session did not finish in the session that ran it.
+
+Self-test
+---------
+
+The script's self-test (``tests/flat_timing_selftest.sh``) passed its 11
+cases. A clean pair of instances passes, and each of these fails the run:
+block parasitics of another layout, block parasitics missing or not given,
+a net missing from the top's parasitics, the block's netlist missing, a
+clock too fast for the paths, an input launched too early for hold and an
+output without a budget. A pair of instances with a clock gate and a scan
+register passes in both modes, with its gates released in shift, and fails
+once the gates' functional enable is held at 1, which leaves the 2 gated
+registers of 4 without a rising clock.
 
 Not covered
 -----------
 
-A rebuild of the top that followed r09 was not read. The SRAM's figures rest
-on its typical view at both corners. The parasitics are the flow's final
-extraction at both levels. On the partition that extraction reads hold up to
-10.5 ps better and setup up to 46.7 ps worse than sign-off's (Correlation of
-the partition's pre-route parasitics and stage margins, Extraction), so the
-flat hold figures can be optimistic by as much. The top's extraction was not
-compared. The run used the script before its last change, which takes the
-row of paths across the boundary from the list of boundary paths instead of
-the ranked endpoints. The figures in that row come from the same list of the
-same run.
-
-The script's self-test (``tests/flat_timing_selftest.sh``) passed its nine
-cases. A clean pair of instances passes, and each of these fails the run:
-block parasitics of another layout, block parasitics missing or not given, a
-net missing from the top's parasitics, the block's netlist missing, a clock
-too fast for the paths, an input launched too early for hold, and an output
-without a budget.
+The layouts of r13 and r11 were built before the RTL of the weighted
+moving average (commit f05ac21), so the figures are those of the previous
+netlists. The SRAM's figures rest on its typical view at both corners. The
+parasitics are the flow's final extraction at both levels. On the partition
+that extraction reads hold up to 10.5 ps better and setup up to 46.7 ps
+worse than sign-off's (Correlation of the partition's pre-route parasitics
+and stage margins, Extraction), so the flat hold figures can be optimistic
+by as much. The top's extraction was not compared. The comparison of hold
+inside a partition covers only paths among the 5,000 worst endpoints of each
+flat session. Only the kit's clock gates (``ICG*``) are released; a test
+enable on any other cell would show as an unclocked register. The layout
+tool's timer was tried on the self-test as a faster timer and failed 5 of
+its 11 cases, so the sessions stay in OpenSTA.

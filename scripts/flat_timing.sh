@@ -40,6 +40,7 @@ for name in top block netlists spef sdc slow_liberty fast_liberty out; do
     fi
 done
 command -v "$sta_exe" > /dev/null || { echo "flat timing: no $sta_exe" >&2; exit 2; }
+[ -x /usr/bin/time ] || { echo "flat timing: no /usr/bin/time" >&2; exit 2; }
 
 for file in $netlists $spef $block_spef $sdc $slow_liberty $fast_liberty; do
     if [ ! -r "$file" ] || [ ! -f "$file" ]; then
@@ -62,9 +63,11 @@ session() {
     FLAT_TOP=$top FLAT_BLOCK=$block FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$session \
     FLAT_LIBERTY=$liberty FLAT_NETLISTS=$netlists FLAT_SPEF=$spef FLAT_BLOCK_SPEF=$block_spef \
     FLAT_SDC=$sdc FLAT_TYPICAL_ONLY=$typical_only FLAT_UNCONSTRAINED_LIMIT=$unconstrained_limit \
+        /usr/bin/time -f "%e %M" -o "$session/resources.txt" \
         "$sta_exe" -no_init -no_splash -threads "$threads" -exit "$script" > "$session/session.log" 2>&1
     echo $? > "$session/exit"
-    echo "flat timing $mode $corner: done in $((SECONDS - started)) s"
+    echo "flat timing $mode $corner: done in $((SECONDS - started)) s," \
+        "peak $(tail -1 "$session/resources.txt" | awk '{ printf "%.1f", $2 / 1048576 }') GB"
 }
 
 for mode in $modes; do
@@ -90,24 +93,51 @@ for mode in $modes; do
     done
 done
 
+# The released test enables must leave each gate's rising clock arrival as in
+# the functional mode, at the same corner.
+compared=""
+case " $modes " in *" func "*) case " $modes " in *" shift "*) compared="SS FF" ;; esac ;; esac
+for corner in $compared; do
+    functional="$out/func_$corner/clock_gates.txt"
+    held="$out/shift_$corner/clock_gates.txt"
+    if [ ! -f "$functional" ] || [ ! -f "$held" ]; then
+        echo "flat timing: no clock gate arrivals to compare at $corner"
+        status=1
+        continue
+    fi
+    differences=$(join <(sort "$functional") <(sort "$held") | awk '
+        $2 == "none" || $3 == "none" || $4 == "none" || $5 == "none" { print $1 " unclocked"; next }
+        { d = $4 - $2; if (d < 0) d = -d; e = $5 - $3; if (e < 0) e = -e; if (d > 0.01 || e > 0.01) print $1 " " $2 "/" $3 " against " $4 "/" $5 }')
+    if [ "$(wc -l < "$functional")" != "$(wc -l < "$held")" ] || [ -n "$differences" ]; then
+        echo "flat timing: clock gate outputs at $corner differ between func and shift (max/min rising arrival, ps):"
+        echo "${differences:-different gates}" | head -5
+        status=1
+    else
+        echo "flat timing: $(wc -l < "$held") clock gate outputs at $corner, rising arrival equal in func and shift"
+    fi
+done
+
 # results
 value() { awk -v key="$2" '$1 == key { print $2 }' "$1/summary.txt" 2> /dev/null; }
 echo
-printf '%-6s %-6s %10s %12s %10s %12s %8s %14s %s\n' mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" \
-    failing unconstrained result
+printf '%-6s %-6s %10s %12s %10s %12s %8s %14s %10s %6s %5s %s\n' mode corner "setup WNS" "setup TNS" "hold WNS" \
+    "hold TNS" failing unconstrained unclocked time GB result
 for mode in $modes; do
     for corner in SS FF; do
         session="$out/${mode}_$corner"
         setup_failing=$(value "$session" setup_failing)
         hold_failing=$(value "$session" hold_failing)
         failing=$(( ${setup_failing:-0} + ${hold_failing:-0} ))
-        printf '%-6s %-6s %10s %12s %10s %12s %8s %14s %s\n' "$mode" "$corner" \
+        read -r seconds kilobytes < <(tail -1 "$session/resources.txt" 2> /dev/null) || { seconds=""; kilobytes=""; }
+        printf '%-6s %-6s %10s %12s %10s %12s %8s %14s %10s %6s %5s %s\n' "$mode" "$corner" \
             "$(value "$session" setup_wns)" "$(value "$session" setup_tns)" \
             "$(value "$session" hold_wns)" "$(value "$session" hold_tns)" "$failing" \
-            "$(value "$session" unconstrained)" "$(value "$session" result | grep . || echo error)"
+            "$(value "$session" unconstrained)" "$(value "$session" unclocked)" "${seconds%.*}" \
+            "$(awk -v k="$kilobytes" 'BEGIN { if (k != "") printf "%.1f", k / 1048576 }')" \
+            "$(value "$session" result | grep . || echo error)"
     done
 done
-echo "(ps; failing endpoints of setup and hold)"
+echo "(ps; failing endpoints of setup and hold; unclocked registers; session time in s and peak memory)"
 
 echo
 echo "worst slack of the paths within the top, inside one $block and across its boundary (ps; none: no such"
@@ -131,6 +161,15 @@ for mode in $modes; do
             [ -f "$out/${mode}_$corner/${check}_boundary.txt" ] || continue
             head -3 "$out/${mode}_$corner/${check}_boundary.txt" | sed "s/^/$mode /"
         done
+    done
+done
+
+echo
+echo "worst hold paths inside one $block (corner, slack, instance, from -> to):"
+for mode in $modes; do
+    for corner in SS FF; do
+        [ -f "$out/${mode}_$corner/hold_inside.txt" ] || continue
+        sort -g "$out/${mode}_$corner/hold_inside.txt" | head -3 | sed "s/^/$mode $corner /"
     done
 done
 

@@ -20,6 +20,10 @@ proc captured {body} {
   return $text
 }
 
+proc stamp {step} {
+  puts "flat timing: $step done at [expr {[clock seconds] - $::started}] s"
+}
+
 proc warnings {text} {
   lsearch -all -inline -regexp [split $text \n] {^Warning}
 }
@@ -34,6 +38,7 @@ proc level {pin instances} {
   return top
 }
 
+set started [clock seconds]
 set top [setting FLAT_TOP]
 set block [setting FLAT_BLOCK]
 set mode [setting FLAT_MODE]
@@ -65,6 +70,8 @@ foreach library $liberty {
   read_liberty $library
 }
 
+stamp "libraries"
+
 # netlists
 # Without black boxes the link leaves a missing module out and only warns, so
 # every warning of the link fails the run.
@@ -75,6 +82,8 @@ set text [captured {link_design -no_black_boxes $top}]
 foreach line [warnings $text] {
   lappend problems "link: $line"
 }
+
+stamp "link"
 
 # block instances, by their cell
 set instances {}
@@ -118,6 +127,8 @@ if {$block_spef ne "none"} {
   }
 }
 
+stamp "parasitics"
+
 # A driver without parasitics fails unless it has no net or its net no other
 # pin: the extraction leaves out a dangling output (an adder's unused carry,
 # an unread SRAM bit), which adds no delay.
@@ -155,6 +166,8 @@ if {$unannotated > 0 || $partial > 0} {
   lappend problems "parasitics: $unannotated loaded drivers unannotated, $partial partly annotated"
 }
 
+stamp "annotation check"
+
 # The block's constraints derate its typical-only SRAM by 10%. The top's
 # constraints see no SRAM, so the flat run sets the same derate, ahead of them
 # so that the port budgets are measured with it.
@@ -177,16 +190,45 @@ foreach file $constraints {
 }
 set_propagated_clock [all_clocks]
 
-# In shift the enable at 1 reaches the clock gates' SE pins as well, where the
-# timer then passes no clock edge and leaves every register behind a gate
-# untimed. The case is held at the scan registers' SE pins instead, which
-# selects the same shift paths and keeps the gated clocks.
-if {$mode eq "shift"} {
-  set scan_cells [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
-  if {[llength $scan_cells] > 0} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects $scan_cells -filter "name == SE"]
+stamp "constraints"
+
+# clock gates held open
+# The kit's clock gate has a falling-only arc from CLK to GCLK under the
+# condition ENA or SE, and the timer drops the unconditional arc, the only one
+# with a rising edge, once that condition is constant 1. A mode that holds the
+# test enable at 1 would then clock nothing behind the gate. Each test enable
+# held at 1 is made don't-care for the timer instead, which leaves the gate
+# with the same arcs as in the functional mode. The pin stays untimed, as any
+# pin held by the mode.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+set released {}
+foreach pin [get_pins -quiet -of_objects $gates -filter "name == SE"] {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    lappend released $pin
   }
+}
+set expected {}
+foreach pin $released {
+  lappend expected "Warning 1521: propagated logic value 1 differs from constraint value of X on pin [get_full_name $pin]."
+}
+set text ""
+if {[llength $released]} {
+  set text [captured {
+    set_logic_dc $released
+    foreach pin $released {
+      if {[sta::pin_sim_logic_value $pin] ne "X"} {
+        lappend problems "clock gates: [get_full_name $pin] is not released"
+      }
+    }
+  }]
+}
+foreach line [warnings $text] {
+  if {$line ni $expected} {
+    lappend problems "clock gates: $line"
+  }
+}
+if {[llength [warnings $text]] != [llength $released]} {
+  lappend problems "clock gates: [llength [warnings $text]] warnings for [llength $released] released test enables"
 }
 
 # registers that the port budgets count from
@@ -197,9 +239,15 @@ if {[array exists ::clock_arrival::chosen]} {
   }
 }
 
+stamp "clock gates"
+
 # constraint checks
+# The released test enables are listed as unconstrained endpoints, as the
+# mode's constant reaches them but no arrival does. They are counted apart.
+set released_names [lmap pin $released {get_full_name $pin}]
 set text [captured {check_setup -verbose}]
 set unconstrained 0
+set released_endpoints 0
 set category ""
 foreach line [split $text \n] {
   if {[string trim $line] eq ""} {
@@ -207,13 +255,17 @@ foreach line [split $text \n] {
   }
   if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count category]} {
     if {[string match "unconstrained endpoint*" $category]} {
-      set unconstrained $count
+      incr unconstrained $count
     } else {
       lappend problems "constraints: $count $category"
     }
     continue
   }
   if {$category ne "" && [string match { *} $line]} {
+    if {[string match "unconstrained endpoint*" $category] && [string trim $line] in $released_names} {
+      incr unconstrained -1
+      incr released_endpoints
+    }
     continue
   }
   error "flat timing: unparsed line of check_setup: $line"
@@ -222,9 +274,13 @@ if {$unconstrained > $unconstrained_limit} {
   lappend problems "constraints: $unconstrained unconstrained endpoints, limit $unconstrained_limit"
 }
 
+stamp "constraint checks"
+
 # slack
 set figures [dict create mode $mode corner $corner instances [llength $instances] \
-  unannotated $unannotated partial $partial dangling $dangling unconstrained $unconstrained]
+  unannotated $unannotated partial $partial dangling $dangling unconstrained $unconstrained \
+  clock_gates [llength $gates] released_test_enables [llength $released] \
+  released_endpoints $released_endpoints]
 foreach {check side} {setup max hold min} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
@@ -236,6 +292,68 @@ foreach {check side} {setup max hold min} {
     lappend problems [format "%s: worst slack %.2f ps, total %.2f ps, %d endpoints" $check $worst $total $failing]
   }
 }
+
+stamp "slack"
+
+# registers without their active clock edge
+# The arrival query crashes the timer unless the timing is up to date, so it
+# stays after the slack figures and ahead of any constraint change.
+set unclocked {}
+set registers 0
+foreach pin [all_registers -clock_pins] {
+  incr registers
+  set vertex [lindex [$pin vertices] 0]
+  set active {}
+  set iterator [$vertex out_edge_iterator]
+  while {[$iterator has_next]} {
+    set edge [$iterator next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      foreach arc [$edge timing_arcs] {
+        lappend active [$arc from_edge_name]
+      }
+    }
+  }
+  $iterator finish
+  set clocked [expr {[llength $active] > 0 && [llength [get_property $pin clocks]] > 0}]
+  foreach transition [lsort -unique $active] {
+    if {[sta::vertex_worst_arrival_path_rf $vertex $transition max] eq "NULL"} {
+      set clocked 0
+    }
+  }
+  if {!$clocked} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set channel [open $out/unclocked.txt w]
+foreach line [lsort $unclocked] {
+  puts $channel $line
+}
+close $channel
+dict set figures registers $registers
+dict set figures unclocked [llength $unclocked]
+if {[llength $unclocked]} {
+  lappend problems "clocks: [llength $unclocked] of $registers registers get no active clock edge, first [lindex [lsort $unclocked] 0]"
+}
+
+# rising clock arrival at each gate's output, which the shift mode must share
+# with the functional one
+set channel [open $out/clock_gates.txt w]
+set lines {}
+foreach gate $gates {
+  set vertex [lindex [[get_pins -of_objects $gate -filter "name == GCLK"] vertices] 0]
+  set arrivals {}
+  foreach side {max min} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    lappend arrivals [expr {$path eq "NULL" ? "none" : [format %.2f [sta::time_sta_ui [sta::Path_arrival $path]]]}]
+  }
+  lappend lines "[get_full_name $gate] [join $arrivals { }]"
+}
+foreach line [lsort $lines] {
+  puts $channel $line
+}
+close $channel
+
+stamp "clocked registers"
 
 # worst paths of each check and those across a block's boundary
 set boundary [get_pins -of_objects [get_cells $instances]]
@@ -270,14 +388,19 @@ foreach {check side} {setup max hold min} {
   puts [join $lines \n]
 }
 
+stamp "boundary paths"
+
 # worst slack of the paths within the top and of those within one instance,
 # among the worst endpoints of each path group
 set ranked [setting FLAT_RANKED 5000]
 foreach {check side} {setup max hold min} {
   set worst [dict create]
+  set inside {}
   foreach path [find_timing_paths -path_delay $side -group_path_count $ranked -endpoint_path_count 1 -sort_by_slack] {
-    set from [level [get_property $path startpoint] $instances]
-    set to [level [get_property $path endpoint] $instances]
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set from [level $start $instances]
+    set to [level $end $instances]
     if {$from ne $to} {
       continue
     }
@@ -286,7 +409,17 @@ foreach {check side} {setup max hold min} {
     if {![dict exists $worst $kind] || $slack < [dict get $worst $kind]} {
       dict set worst $kind $slack
     }
+    if {$kind eq "inside"} {
+      set prefix [string length "$from/"]
+      lappend inside [format "%.2f %s %s %s" $slack $from [string range [get_full_name $start] $prefix end] \
+        [string range [get_full_name $end] $prefix end]]
+    }
   }
+  set channel [open $out/${check}_inside.txt w]
+  foreach line $inside {
+    puts $channel $line
+  }
+  close $channel
   foreach kind {top inside} {
     set value none
     if {[dict exists $worst $kind]} {
@@ -295,6 +428,8 @@ foreach {check side} {setup max hold min} {
     dict set figures ${check}_wns_$kind $value
   }
 }
+
+stamp "ranked endpoints"
 
 # summary
 foreach reference $references {

@@ -17,7 +17,7 @@ failed=0
 # pass, 1 for a failure, whose report must then hold PATTERN
 run() {
     local name=$1 expected=$2 pattern=$3 netlists=$4 top_spef=$5 block_spef=$6 sdc=$7
-    "$check" --top flat_top --block flat_block --netlists "$netlists" --spef "$top_spef" \
+    "$check" --top "$top" --block "$block" --netlists "$netlists" --spef "$top_spef" \
         --block-spef "$block_spef" --sdc "$sdc" --slow-liberty "$slow" --fast-liberty "$fast" \
         --threads 1 --out "$work/$name" > "$work/$name.txt" 2>&1
     local status=$?
@@ -35,6 +35,8 @@ run() {
     fi
 }
 
+top=flat_top
+block=flat_block
 netlists="$cases/top.v $cases/block.v"
 
 # bad inputs, each made from the clean case
@@ -61,6 +63,16 @@ run hold_violation 1 'hold: worst slack -' \
     "$netlists" "$cases/top.spef" "$cases/block.spef" "$work/early_input.sdc"
 run unconstrained_output 1 '1 unconstrained endpoints, limit 0' \
     "$netlists" "$cases/top.spef" "$cases/block.spef" "$work/open_output.sdc"
+
+# clock gates, whose test enable the shift mode holds at the port
+top=scan_top
+block=scan_block
+netlists="$cases/scan_top.v $cases/scan_block.v"
+{ cat "$cases/scan_top.sdc"; echo 'set_case_analysis 1 [get_ports enable]'; } > "$work/enable_held.sdc"
+
+run gated_scan 0 '' "$netlists" "$cases/scan_top.spef" "$cases/scan_block.spef" "$cases/scan_top.sdc"
+run gate_enable_held 1 'clocks: 2 of 4 registers get no active clock edge' \
+    "$netlists" "$cases/scan_top.spef" "$cases/scan_block.spef" "$work/enable_held.sdc"
 
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
