@@ -99,7 +99,8 @@ synth-partition: $(P_RESULTS)/1_synth.odb
 FLOORPLAN_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,floorplan.tcl scan_swap.tcl pin_plan.tcl pins.tcl \
   macro_place.tcl pdn.tcl technology.tcl)
 $(P_KEYS)/floorplan: $(P_KEYS)/synth FORCE
-	$(call update_key,$@,$(P_KEYS)/synth $(FLOORPLAN_SCRIPTS) $(PARTITION_CONFIG) $(ROOT)/flow/common.mk \
+	$(call update_key,$@,$(P_KEYS)/synth $(FLOORPLAN_SCRIPTS) $(PARTITION_CONFIG) $(ROOT)/flow/$(PARTITION)/layer_rc.tcl \
+	  $(ROOT)/flow/common.mk \
 	  $(TOOLS_DIR)/tools.mk $(P_LISTS)/dont_use.txt $(P_LISTS)/scan_twins.txt $(P_LISTS)/hold_cells.txt,)
 
 $(P_RESULTS)/2_floorplan.odb: $(P_KEYS)/floorplan $(P_RESULTS)/1_synth.odb
@@ -203,7 +204,8 @@ synth-top: $(T_RESULTS)/1_synth.odb
 # keep-out, taps, power grid
 TOP_FLOORPLAN_SCRIPTS = $(TOP_SCRIPTS) $(addprefix $(ROOT)/flow/scripts/,pin_plan.tcl scan_swap.tcl technology.tcl)
 $(T_KEYS)/floorplan: $(T_KEYS)/synth $(T_VIEW_LEF) $(T_VIEW_LIBS) FORCE
-	$(call update_key,$@,$(T_KEYS)/synth $(TOP_FLOORPLAN_SCRIPTS) $(TOP_CONFIG) $(ROOT)/flow/common.mk \
+	$(call update_key,$@,$(T_KEYS)/synth $(TOP_FLOORPLAN_SCRIPTS) $(TOP_CONFIG) $(ROOT)/flow/$(TOP)/layer_rc.tcl \
+	  $(ROOT)/flow/common.mk \
 	  $(TOOLS_DIR)/tools.mk $(T_VIEW_LEF) $(T_VIEW_LIBS) $(P_LISTS)/dont_use.txt $(P_LISTS)/scan_twins.txt \
 	  $(P_LISTS)/hold_cells.txt,)
 
@@ -247,7 +249,8 @@ picture-top: $(TOP_PICTURE)
 TOP_CTS_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,port_registers.tcl back_end.tcl vt_cap.tcl technology.tcl) \
   $(addprefix $(ROOT)/flow/$(TOP)/,tree_prepare.tcl tree_repair.tcl balance.tcl) $(TOOLS_DIR)/layout_top.tcl
 $(T_KEYS)/cts: $(T_KEYS)/place FORCE
-	$(call update_key,$@,$(T_KEYS)/place $(TOP_CTS_SCRIPTS) $(P_LISTS)/clock_buffers.txt $(P_LISTS)/hold_cells.txt,)
+	$(call update_key,$@,$(T_KEYS)/place $(TOP_CTS_SCRIPTS) $(P_LISTS)/clock_buffers.txt $(P_LISTS)/hold_cells.txt \
+	  $(ROOT)/flow/$(TOP)/margins.mk,)
 
 $(T_RESULTS)/4_cts.odb: $(T_KEYS)/cts $(T_RESULTS)/3_place.odb
 	$(TOP_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) $(TOP_FLOW_TOOL) TREE_SDC_FILE=$(TOP_SDC) do-cts
@@ -288,6 +291,9 @@ $(T_RESULTS)/5_route.odb: $(T_KEYS)/route $(T_RESULTS)/5_1_grt.odb
 .PHONY: route-top
 route-top: $(T_RESULTS)/5_route.odb
 
+# The routed stages extract as sign-off does, in a session of its own.
+EXTRACTION_SCRIPTS = extraction.tcl rcx.tcl
+
 # hold ECO on the routed database, as at the partition
 T_ECO_RESULTS = $(TOP_FINAL_RESULTS)
 T_ECO_REPORTS = $(TOP_BUILD)/reports/asap7/$(TOP)/eco
@@ -299,7 +305,7 @@ PORT_SKEW_SETTINGS = PORT_SKEW_CLOCK=clk_core PORT_SKEW_LIMIT_PCT=5 PORT_SKEW_MA
   TREE_BUFFER_CELLS=BUF TREE_BUFFER_NAMES=clkbuf_
 
 $(T_KEYS)/eco: $(T_KEYS)/route FORCE
-	$(call update_key,$@,$(T_KEYS)/route $(addprefix $(ROOT)/flow/scripts/,eco_hold.tcl eco_trim.tcl back_end.tcl vt_cap.tcl) \
+	$(call update_key,$@,$(T_KEYS)/route $(addprefix $(ROOT)/flow/scripts/,eco_hold.tcl eco_trim.tcl back_end.tcl vt_cap.tcl $(EXTRACTION_SCRIPTS)) \
 	  $(ROOT)/flow/$(TOP)/port_skew.tcl $(TOP_SDC) $(TOP_CONFIG),$(PORT_SKEW_SETTINGS))
 
 $(T_ECO_RESULTS)/5_route.odb: $(T_KEYS)/eco $(T_RESULTS)/5_route.odb
@@ -323,7 +329,8 @@ eco-top: $(T_ECO_RESULTS)/5_route.odb
 T_VIEW_GDS = $(PARTITION_VIEWS)/final.gds
 $(T_KEYS)/final: $(T_KEYS)/eco FORCE
 	$(call update_key,$@,$(T_KEYS)/eco $(T_VIEW_GDS) \
-	  $(addprefix $(ROOT)/flow/$(TOP)/,final_report.tcl final_figures.tcl balance.tcl) $(ROOT)/flow/scripts/back_end.tcl,)
+	  $(addprefix $(ROOT)/flow/$(TOP)/,final_report.tcl final_figures.tcl balance.tcl) \
+	  $(addprefix $(ROOT)/flow/scripts/,back_end.tcl $(EXTRACTION_SCRIPTS)),)
 
 $(T_ECO_RESULTS)/6_final.odb: $(T_KEYS)/final $(T_ECO_RESULTS)/5_route.odb
 	$(TOP_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) $(TOP_FLOW_TOOL) FLOW_VARIANT=eco TREE_SDC_FILE=$(TOP_SDC) do-finish do-gds
@@ -345,7 +352,7 @@ BACK_END_LISTS = \
 CTS_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,tree_prepare.tcl port_registers.tcl cts_prepare.tcl macro_clocks.tcl \
   tree_repair.tcl back_end.tcl vt_cap.tcl technology.tcl)
 $(P_KEYS)/cts: $(P_KEYS)/place FORCE
-	$(call update_key,$@,$(P_KEYS)/place $(CTS_SCRIPTS) $(P_LISTS)/clock_buffers.txt,)
+	$(call update_key,$@,$(P_KEYS)/place $(CTS_SCRIPTS) $(P_LISTS)/clock_buffers.txt $(ROOT)/flow/$(PARTITION)/margins.mk,)
 
 $(P_RESULTS)/4_cts.odb: $(P_KEYS)/cts $(P_RESULTS)/3_place.odb
 	$(PARTITION_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) TREE_SDC_FILE=$(PARTITION_SDC) do-cts
@@ -358,7 +365,7 @@ cts-partition: $(P_RESULTS)/4_cts.odb
 
 # global route: repair on the routes' parasitics with the hold cells, the
 # SLVT cap, the antenna check
-GRT_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,route_repair.tcl back_end.tcl vt_cap.tcl)
+GRT_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,route_repair.tcl back_end.tcl vt_cap.tcl global_route_layers.tcl)
 $(P_KEYS)/grt: $(P_KEYS)/cts FORCE
 	$(call update_key,$@,$(P_KEYS)/cts $(GRT_SCRIPTS),)
 
@@ -390,7 +397,8 @@ route-partition: $(P_RESULTS)/5_route.odb
 P_ECO_RESULTS = $(PARTITION_BUILD)/results/asap7/$(PARTITION)/eco
 P_ECO_REPORTS = $(PARTITION_BUILD)/reports/asap7/$(PARTITION)/eco
 $(P_KEYS)/eco: $(P_KEYS)/route FORCE
-	$(call update_key,$@,$(P_KEYS)/route $(addprefix $(ROOT)/flow/scripts/,eco_hold.tcl eco_trim.tcl back_end.tcl vt_cap.tcl) $(PARTITION_SDC) $(PARTITION_CONFIG),)
+	$(call update_key,$@,$(P_KEYS)/route $(addprefix $(ROOT)/flow/scripts/,eco_hold.tcl eco_trim.tcl back_end.tcl vt_cap.tcl $(EXTRACTION_SCRIPTS)) \
+	  $(PARTITION_SDC) $(PARTITION_CONFIG),)
 
 $(P_ECO_RESULTS)/5_route.odb: $(P_KEYS)/eco $(P_RESULTS)/5_route.odb
 	@mkdir -p $(P_ECO_RESULTS)
@@ -407,7 +415,7 @@ eco-partition: $(P_ECO_RESULTS)/5_route.odb
 # extraction and final reports, the GDS with the SRAM as an empty cell, and
 # the files that sign-off reads, from the ECO's database
 $(P_KEYS)/final: $(P_KEYS)/eco FORCE
-	$(call update_key,$@,$(P_KEYS)/eco $(addprefix $(ROOT)/flow/scripts/,final_figures.tcl back_end.tcl),)
+	$(call update_key,$@,$(P_KEYS)/eco $(addprefix $(ROOT)/flow/scripts/,final_figures.tcl back_end.tcl $(EXTRACTION_SCRIPTS)),)
 
 $(P_ECO_RESULTS)/6_final.odb: $(P_KEYS)/final $(P_ECO_RESULTS)/5_route.odb
 	$(PARTITION_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) FLOW_VARIANT=eco do-finish do-gds

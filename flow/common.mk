@@ -12,6 +12,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # technology
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/technology.tcl
+export LAYER_RC_FILE = $(FLOW_DIR)/$(DESIGN_NAME)/layer_rc.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export CLOCK_WIRE_LAYERS = $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
@@ -42,3 +43,6 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/macro_clocks.tcl
 
 # timing, area and design rule reports at the end of every stage
 export SKIP_REPORT_METRICS = 0
+
+# routed stages: sign-off's extraction, OpenRCX in openroad (extraction.tcl)
+export RCX_EXE ?= openroad

@@ -13,6 +13,9 @@ LAYER_BOUND_PCT = 5.0
 ENDPOINTS = 1000
 SLACK_BOUND_PS = 20.0
 
+# nets that one layout alone may have, as a share of the extracted nets
+UNMATCHED_SHARE = 0.005
+
 # The estimate with the fitted values must be the sum of its layers within
 # rounding, or the per-layer figures would not describe it.
 SUM_TOLERANCE = 0.001
@@ -31,12 +34,21 @@ def layer_figures(args, report):
     if missing:
         fail(f"{args.layer_rc} sets no value for {' '.join(missing)}")
 
+    # The hold ECO adds a few nets that the global route never had, and the
+    # port register ECO takes a few out. Those are left out on both sides; more
+    # than UNMATCHED_SHARE of the nets means that the layouts are not one run's.
     only_estimated = [name for name in lengths if name not in extracted and sum(lengths[name]["length"].values()) > 0]
     only_extracted = [name for name in extracted if name not in lengths]
-    if only_estimated or only_extracted:
+    unmatched = len(only_estimated) + len(only_extracted)
+    if unmatched > UNMATCHED_SHARE * len(extracted):
         fail(f"the two layouts differ: {len(only_estimated)} nets routed globally only "
              f"({', '.join(sorted(only_estimated)[:3])}), {len(only_extracted)} extracted only "
              f"({', '.join(sorted(only_extracted)[:3])})")
+    left_out = set(only_estimated) | set(only_extracted)
+    lengths = {name: net for name, net in lengths.items() if name not in left_out}
+    extracted = {name: net for name, net in extracted.items() if name not in left_out}
+    report.append(f"nets left out as one layout's only: {len(only_estimated)} routed globally only, "
+                  f"{len(only_extracted)} extracted only ({', '.join(sorted(left_out)[:5])})")
 
     estimate = {layer: values.get(layer, (0.0, 0.0))[1] * sum(net["length"][layer] for net in lengths.values())
                 for layer in layers}

@@ -13,21 +13,50 @@ from rc_tables import fail, read_lengths, read_segments, read_platform_rc  # noq
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lengths", required=True, help="global-route length by net and layer (route_layers.tcl)")
-    parser.add_argument("--segments", required=True, help="OpenRCX parasitics by net and layer (rcx_segments.tcl)")
+    parser.add_argument("--lengths", action="append", required=True,
+                        help="global-route length by net and layer (route_layers.tcl), once for each run")
+    parser.add_argument("--segments", action="append", required=True,
+                        help="OpenRCX parasitics by net and layer (rcx_segments.tcl), in the order of --lengths")
     parser.add_argument("--platform", required=True, help="the platform's set_layer_rc file")
     parser.add_argument("--source", required=True, help="the fitted run, named in the file's first line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    layers, lengths = read_lengths(args.lengths)
-    extracted, vias = read_segments(args.segments)
+    if len(args.lengths) != len(args.segments):
+        fail(f"{len(args.lengths)} --lengths against {len(args.segments)} --segments")
     platform_layers, platform_vias, _ = read_platform_rc(args.platform)
 
+    # The runs are pooled: each net is keyed by its run, so that a layer's
+    # value is the ratio of its totals over all of them.
+    layers = []
+    lengths = {}
+    extracted = {}
+    vias = {}
+    runs = []
+    for index, (length_path, segment_path) in enumerate(zip(args.lengths, args.segments)):
+        run_layers, run_lengths = read_lengths(length_path)
+        run_extracted, run_vias = read_segments(segment_path)
+        for layer in run_layers:
+            if layer not in layers:
+                layers.append(layer)
+        common = set(run_lengths) & set(run_extracted)
+        if not common:
+            fail(f"no net of {length_path} is also in {segment_path}")
+        runs.append((length_path, len(common), len(set(run_lengths) - set(run_extracted)),
+                     len(set(run_extracted) - set(run_lengths))))
+        for name in run_lengths:
+            lengths[(index, name)] = run_lengths[name]
+        for name in run_extracted:
+            extracted[(index, name)] = run_extracted[name]
+        for via, (count, total) in run_vias.items():
+            known_count, known_total = vias.get(via, (0, 0.0))
+            vias[via] = (known_count + count, known_total + total)
+    for net in lengths.values():
+        for layer in layers:
+            net["length"].setdefault(layer, 0.0)
+
     nets = sorted(set(lengths) & set(extracted))
-    if not nets:
-        fail("no net is both in the global route and in the extraction")
 
     # Each layer's value is the least-squares slope of the extracted
     # capacitance (or wire resistance) on that layer against the global-route
@@ -54,9 +83,12 @@ def main():
     error = numpy.abs(estimate[large] / capacitance[large] - 1.0) * 100.0
 
     report = [
-        f"fitted run: {args.source}",
-        f"nets: {len(nets)} in both the global route and the extraction; "
-        f"{len(set(lengths) - set(extracted))} global-routed only, {len(set(extracted) - set(lengths))} extracted only",
+        f"fitted runs: {args.source}",
+    ]
+    for path, common, estimated_only, extracted_only in runs:
+        report.append(f"{path}: {common} nets in both the global route and the extraction; "
+                      f"{estimated_only} global-routed only, {extracted_only} extracted only")
+    report += [
         "",
         "layer  global route um  routed um  extracted fF  extracted kohm  fitted kohm/um  fitted fF/um  "
         "platform kohm/um  platform fF/um",

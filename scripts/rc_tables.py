@@ -145,6 +145,23 @@ def read_slacks(path):
     return slacks
 
 
+def read_startpoints(path):
+    """The startpoint of each endpoint's worst path by check, where the table
+    names startpoints; else an empty table."""
+    with open(path, newline="") as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+    if "startpoint" not in header:
+        return {}
+    _, rows = _rows(path, ["check", "endpoint", "slack_ps", "startpoint"])
+    worst = {}
+    for number, row in rows:
+        key = (row["check"], row["endpoint"])
+        slack = _number(path, number, row["slack_ps"])
+        if key not in worst or slack < worst[key][0]:
+            worst[key] = (slack, row["startpoint"])
+    return {key: startpoint for key, (_, startpoint) in worst.items()}
+
+
 def worst_by_endpoint(slacks, check):
     """The least slack of each endpoint over the scenes of one check."""
     worst = {}
@@ -166,7 +183,19 @@ def read_signoff_run(folder, layout):
     with open(layout, "rb") as stream:
         digest = hashlib.sha256(stream.read()).hexdigest()
     timed = [name for name in inputs if name.endswith(".def")]
-    if [inputs[name] for name in timed] != [digest]:
+    if not timed:
+        # A layout outside the project's root is not among the inputs; the
+        # run's own export script names it.
+        try:
+            script = open(os.path.join(folder, "layout", "export.tcl")).read()
+        except OSError as error:
+            fail(f"{folder}: no layout among its inputs and no layout/export.tcl ({error.strerror})")
+        named = re.findall(r'^set ::so::def "([^"]+)"$', script, re.MULTILINE)
+        if len(named) != 1 or os.path.realpath(named[0]) != os.path.realpath(layout):
+            fail(f"{folder} did not time {layout} (its layout: {', '.join(named) or 'none'})")
+        if os.path.getmtime(layout) > os.path.getmtime(os.path.join(folder, "report.json")):
+            fail(f"{layout} was written after {folder} timed it")
+    elif [inputs[name] for name in timed] != [digest]:
         fail(f"{folder} did not time {layout} (its layout: {', '.join(timed) or 'none'})")
 
     paths = sorted(glob.glob(os.path.join(folder, "timing", "*", "*", "sta.tsv")))

@@ -88,12 +88,12 @@ expect missing_file 2 correlate "$cases/lengths.tsv" "$cases/segments.tsv" "$cas
 # stage margins: the stage loses 6 ps on every endpoint against sign-off, and
 # 37 ps on r7, so the setup margin is 37 ps
 margins() {
-    python3 "$root/scripts/stage_margins.py" --stage "grt=$1" --signoff "$2" --report "$work/margins.rpt"
+    python3 "$root/scripts/stage_margins.py" --run case --stage "grt=$1" --signoff "$2" --report "$work/margins.rpt"
 }
 slacks 1200 6 > "$work/stage.tsv"
 slacks 1200 6 31 > "$work/stage_outlier.tsv"
 expect margin_of_worst_loss 0 margins "$work/stage_outlier.tsv" "$work/extracted.tsv"
-expect margin_is_37_ps 0 grep -q '^grt         setup          37.00         37' "$work/margins.rpt"
+expect margin_is_37_ps 0 grep -q '^case  grt         setup          37.00         37' "$work/margins.rpt"
 expect margin_without_signoff 2 margins "$work/stage.tsv" "$work/none.tsv"
 
 # the same against a sign-off run's own tables, which must have timed the
@@ -101,17 +101,44 @@ expect margin_without_signoff 2 margins "$work/stage.tsv" "$work/none.tsv"
 printf 'check\tscene\tendpoint\tslack_ps\nsetup\tslow\tr1/D\t60\nsetup\tslow\tr2/D\t150\nsetup\tslow\tout\t190\nhold\tfast\tr1/D\t14\nhold\tfast\tr2/D\t12\nhold\tfast\tout\t20\n' \
     > "$work/small_stage.tsv"
 run_margins() {
-    python3 "$root/scripts/stage_margins.py" --stage "grt=$work/small_stage.tsv" --signoff-run "$1" --layout "$2" \
-        --report "$work/margins.rpt"
+    python3 "$root/scripts/stage_margins.py" --run case --stage "grt=$work/small_stage.tsv" --signoff-run "$1" \
+        --layout "$2" --report "$work/margins.rpt" "${@:3}"
 }
 cp -r "$cases/signoff_run" "$work/broken_run"
 printf 'slack\tmax\tsetup\t0\tlate\tr3/D\tr2\n' >> "$work/broken_run/timing/func/SS/sta.tsv"
 sed 's/correlation_case/other_case/' "$cases/final.def" > "$work/other.def"
 expect signoff_run 0 run_margins "$cases/signoff_run" "$cases/final.def"
-expect signoff_run_setup_margin 0 grep -q '^grt         setup          30.00         30  register data$' "$work/margins.rpt"
-expect signoff_run_hold_margin 0 grep -q '^grt         hold           10.00         10  register data$' "$work/margins.rpt"
+expect signoff_run_setup_margin 0 grep -q '^case  grt         setup          30.00         30  register data$' "$work/margins.rpt"
+expect signoff_run_hold_margin 0 grep -q '^case  grt         hold           10.00         10  register data$' "$work/margins.rpt"
 expect signoff_run_other_layout 2 run_margins "$cases/signoff_run" "$work/other.def"
 expect signoff_run_unparsed 2 run_margins "$work/broken_run" "$cases/final.def"
+
+# margins written from a run, and that run held to them: it passes, and a
+# sign-off that fails an endpoint which met its margin at the stage fails it
+cp -r "$cases/signoff_run" "$work/failing_run"
+sed -i 's/^\(slack\tmax\tsetup\t0\t\)0.050000\(\tr1\/D\)/\1-0.005000\2/' "$work/failing_run/timing/func/SS/sta.tsv"
+expect margins_written 0 run_margins "$cases/signoff_run" "$cases/final.def" --write "$work/margins.tsv"
+expect margins_by_class 0 grep -q "^grt$(printf '\t')setup$(printf '\t')register data$(printf '\t')30$" "$work/margins.tsv"
+expect margins_held 0 run_margins "$cases/signoff_run" "$cases/final.def" --margins "$work/margins.tsv"
+expect margins_escaped 1 run_margins "$work/failing_run" "$cases/final.def" --margins "$work/margins.tsv"
+printf 'grt\tsetup\tregister data\t30\ngrt\thold\tregister data\t10\n' > "$work/short_margins.tsv"
+expect margins_class_missing 0 run_margins "$cases/signoff_run" "$cases/final.def" --margins "$work/short_margins.tsv"
+expect margins_class_takes_stage 0 grep -q 'margin 30 ps (the stage largest, class not measured)' "$work/margins.rpt"
+printf 'cts\tsetup\tregister data\t30\n' > "$work/other_stage_margins.tsv"
+expect margins_stage_missing 2 run_margins "$cases/signoff_run" "$cases/final.def" --margins "$work/other_stage_margins.tsv"
+
+# the final stage against sign-off's timer, corner by corner
+printf 'check\tscene\tendpoint\tslack_ps\nsetup\tslow\tr1/D\t51\nsetup\tslow\tr2/D\t121\nsetup\tslow\tout\t200\nhold\tslow\tr1/D\t20\nhold\tslow\tr2/D\t30\nhold\tslow\tout\t40\nsetup\tfast\tr1/D\t150\nsetup\tfast\tr2/D\t220\nsetup\tfast\tout\t300\nhold\tfast\tr1/D\t4\nhold\tfast\tr2/D\t10\nhold\tfast\tout\t17\n' \
+    > "$work/final_slack.tsv"
+sed 's/^\(setup\tslow\tr2\/D\t\)121/\1130/' "$work/final_slack.tsv" > "$work/final_off.tsv"
+grep -v fast "$work/final_slack.tsv" > "$work/final_slow_only.tsv"
+final_slack() {
+    python3 "$root/scripts/slack_against_signoff.py" --flow "$1" --signoff-run "$cases/signoff_run" \
+        --layout "$cases/final.def" --pair slow=func/SS --pair fast=func/FF --bound 5 --report "$work/final.rpt"
+}
+expect final_slack 0 final_slack "$work/final_slack.tsv"
+expect final_slack_beyond 1 final_slack "$work/final_off.tsv"
+expect final_slack_missing_scene 2 final_slack "$work/final_slow_only.tsv"
 
 # the fit: the layer values of the cases come back from their own tables
 expect fit 0 python3 "$root/scripts/fit_layer_rc.py" --lengths "$cases/lengths.tsv" \

@@ -68,20 +68,30 @@ export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_TRUNK_BUFFER) -tre
 export MACRO_CLOCK_BUFFER = $(CTS_TRUNK_BUFFER)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_repair.tcl
-export HOLD_SLACK_MARGIN = 10
 
 # global route
+# Capacity by layer from the routed length over the global route's on each
+# layer of r11 (M2 1.33, M3 1.09, M4 0.78, M5 1.08 at 0.25 on every layer),
+# tried at global route on r11's placement; M5 is not crowded, so its value
+# moves nothing (correlation record).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export GRT_LAYER_ADJUSTMENTS = M2 0.05 M3 0.2 M4 0.7 M5 0.15
 # The flow's own repair after global routing would pick any buffer for hold,
 # so route_repair.tcl repairs in its place.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 
-# hold ECO on the routed database
-# The router's extraction read fast-corner hold up to 1.4 ps better than
-# sign-off's on port paths, whose setup slack at the slow corner (12 to 25 ps)
-# has no room for a whole hold buffer more (run r08).
-export ECO_HOLD_MARGIN = 3
-export ECO_SETUP_MARGIN = 2
+# stage margins
+# Setup repair after the tree and after global routing keeps the setup margin
+# of its stage, and the hold ECO the margins of the final stage. Each is the
+# slack that the stage lost against sign-off on the runs that the file names.
+include $(FLOW_DIR)/cpr_partition/margins.mk
+# Hold repair after the tree and after global routing keeps 10 ps, not those
+# stages' measured hold margins (26 and 21 ps): taken as repair targets, they
+# put in 12,020 hold buffers at the tree against 1,602 (run r18), and the ECO
+# repairs hold again on sign-off's extraction.
+export CTS_HOLD_MARGIN = 10
+export GRT_HOLD_MARGIN = 10
 
 # final report
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_figures.tcl

@@ -97,7 +97,6 @@ export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_TRUNK_BUFFER) -tre
   -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/tree_repair.tcl
-export HOLD_SLACK_MARGIN = 5
 
 # global route
 # The flow's own repair after global routing would take any buffer for hold,
@@ -106,9 +105,11 @@ export HOLD_SLACK_MARGIN = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/route_repair.tcl
 
-# hold ECO on the routed database, with the partition's margins
-export ECO_HOLD_MARGIN = 3
-export ECO_SETUP_MARGIN = 2
+# stage margins, as at the partition, from the top's own runs, and the top's
+# hold margin of 5 ps after the tree and after global routing
+include $(FLOW_DIR)/cpr_top/margins.mk
+export CTS_HOLD_MARGIN = 5
+export GRT_HOLD_MARGIN = 5
 
 # final report and GDS: the partition's own GDS, from the folder of its
 # views, is merged in; the SRAM inside it is an empty cell

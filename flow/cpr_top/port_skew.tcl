@@ -18,12 +18,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_0_skew_in.spef
-foreach corner_scene [sta::scenes] {
-  read_spef -corner [$corner_scene name] $::env(RESULTS_DIR)/5_0_skew_in.spef
-}
+source $::env(FLOW_SCRIPTS)/extraction.tcl
+extract_and_read 5_0_skew_in
 
 set ::block [ord::get_db_block]
 set block $::block
@@ -266,12 +262,7 @@ if {[info exists ::env(OR_SEED)]} {
 }
 if {[llength $removed] > 0} {
   detailed_route {*}$arguments
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_3_skew.spef
-  foreach corner_scene [sta::scenes] {
-    read_spef -corner [$corner_scene name] $::env(RESULTS_DIR)/5_3_skew.spef
-  }
+  extract_and_read 5_3_skew
 }
 foreach scene $scenes {
   lassign [port_offsets $clock $scene] mean scene_offsets count

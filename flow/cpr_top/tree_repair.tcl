@@ -11,7 +11,7 @@ estimate_parasitics -placement
 write_balance 4_cts_tree
 
 # repair at both corners, then legal places and the SLVT cap
-repair_setup_then_hold
+repair_setup_then_hold $::env(CTS_SETUP_MARGIN) $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 source $::env(FLOW_SCRIPTS)/vt_cap.tcl

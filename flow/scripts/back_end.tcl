@@ -3,10 +3,12 @@
 # Port paths fit hold and setup only narrowly, so hold is first met at 0 and
 # may take setup slack, which setup repair then wins back by sizing.
 #
-# The hold margin is kept on every path, port paths included: sign-off times
-# the partition's inputs against a least input delay of 0, and routing took
-# 2.2 ps from scan_in paths that had been repaired to 0 alone (run r07).
-proc repair_setup_then_hold {} {
+# The stage's margins, set from the slack that later stages lost against
+# sign-off (correlation record), are kept on every path, port paths
+# included: sign-off times the partition's inputs against a least input delay
+# of 0, and routing took 2.2 ps from scan_in paths that had been repaired to 0
+# alone (run r07).
+proc repair_setup_then_hold {setup_margin hold_margin} {
   set channel [open $::env(HOLD_CELLS_FILE)]
   set hold_cells [split [string trim [read $channel]] \n]
   close $channel
@@ -20,14 +22,14 @@ proc repair_setup_then_hold {} {
     error "no hold cell of $::env(HOLD_CELLS_FILE) is a usable buffer"
   }
 
-  repair_timing_helper -setup
+  repair_timing_helper -setup -setup_margin $setup_margin
   set_dont_use $barred
   repair_timing_helper -hold -hold_margin 0 -allow_setup_violations
   unset_dont_use $barred
-  repair_timing_helper -setup
+  repair_timing_helper -setup -setup_margin $setup_margin
 
   set_dont_use $barred
-  repair_timing_helper -hold
+  repair_timing_helper -hold -hold_margin $hold_margin
   unset_dont_use $barred
 }
 

@@ -8,15 +8,8 @@ read_sdc $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Extraction reaches the timer only through a SPEF, read for each corner.
-proc extract_and_read {file} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $file
-  foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $file
-  }
-}
-extract_and_read $::env(RESULTS_DIR)/5_0_eco_in.spef
+source $::env(FLOW_SCRIPTS)/extraction.tcl
+extract_and_read 5_0_eco_in
 write_figures eco_before
 
 # cells and places before the change
@@ -104,7 +97,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-extract_and_read $::env(RESULTS_DIR)/5_4_eco.spef
+extract_and_read 5_4_eco
 eco_flavour_trim $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
 source $::env(FLOW_SCRIPTS)/vt_cap.tcl
 write_figures eco_after

@@ -48,7 +48,7 @@ switch -- $::env(SLACK_PARASITICS) {
 # the worst path to every endpoint, each check and scene
 # A stage without a single constrained endpoint is an error, never an empty table.
 set channel [open $::env(SLACK_FILE).new w]
-puts $channel "check\tscene\tendpoint\tslack_ps"
+puts $channel "check\tscene\tendpoint\tslack_ps\tstartpoint"
 foreach scene [sta::scenes] {
   # the flow's tool lists scene objects, openroad their names
   if {[catch {$scene name} scene_name]} {
@@ -61,8 +61,8 @@ foreach scene [sta::scenes] {
       error "no constrained endpoint for $check in scene $scene_name"
     }
     foreach end $ends {
-      puts $channel [format "%s\t%s\t%s\t%.3f" $check $scene_name [get_full_name [$end pin]] \
-        [sta::time_sta_ui [$end slack]]]
+      puts $channel [format "%s\t%s\t%s\t%.3f\t%s" $check $scene_name [get_full_name [$end pin]] \
+        [sta::time_sta_ui [$end slack]] [get_full_name [get_property $end startpoint]]]
     }
     puts "$check $scene_name: [llength $ends] endpoints"
   }

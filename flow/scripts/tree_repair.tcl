@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair at both corners, then legal places and the SLVT cap
-repair_setup_then_hold
+repair_setup_then_hold $::env(CTS_SETUP_MARGIN) $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 source $::env(FLOW_SCRIPTS)/vt_cap.tcl
