@@ -14,3 +14,11 @@ r11,cpr_partition,"fa4ce10 with the grid change of r11 (M5 supply straps 0.216 u
 r11,cpr_top,"fa4ce10 with the grid change of r11, committed with its record (M6 and M8 pairs centred on the partition rows, M7 at 5 um), on r11's partition views",final (routed after the hold ECO),3.90,0,6.10 (FF),"372 gcell edges over the adjusted capacity, none short",0,128928 (partitions included),96365,r11_grid_alignment.rst
 r12,cpr_partition,"bb7415a with the fitted per-layer values (flow/scripts/technology_fitted.tcl); not adopted",final (routed after the hold ECO),-16.78,-30.74,2.16 (FF),"no gcell above its capacity (tightest 93%)",0,9206,52335,correlation.rst
 r13,cpr_top,"659327a (the port register ECO before the hold ECO), on r11's partition views",final (routed after the port register and hold ECOs),3.90,0,6.10 (FF),"372 gcell edges over the adjusted capacity, none short",0,128928 (partitions included),96362,r13_top_port_skew.rst
+r16,cpr_partition,"2fd6a50 with sign-off's extraction in the routed stages and the global-route adjustments by layer, platform values",final (routed after the hold ECO),1.67,0,2.37 (FF),"95 gcell edges over the adjusted capacity, all with free tracks",0,9267,52396,correlation.rst
+r17,cpr_partition,"as r16, global placement seed 7 on make's command line",final (routed after the hold ECO),2.33,0,2.64 (FF),"83 gcell edges over the adjusted capacity, all with free tracks",0,9136,51902,correlation.rst
+r18,cpr_partition,"as r16 with each level's fitted values and every measured margin as a repair target (a trial, not adopted)",final (routed after the hold ECO),3.00,0,3.63 (FF),"103 gcell edges over the adjusted capacity, all with free tracks",0,9885,61999,correlation.rst
+r19,cpr_partition,"as r18 with the hold margins after the tree and after global routing at 10 ps, as committed",final (routed after the hold ECO),3.03,0,3.95 (FF),"90 gcell edges over the adjusted capacity, all with free tracks",0,9183,52408,correlation.rst
+r20,cpr_top,"as r19, on r19's partition views",final (routed after the port register and hold ECOs),17.92,0,6.80 (FF),"147 gcell edges over the adjusted capacity, all with free tracks",0,128735 (partitions included),94040,correlation.rst
+r21,cpr_partition,"as r19 with nets over 25 um on M4 and M5 at global route (fifth correlation attempt)",final (routed after the hold ECO),3.05,0,5.11 (FF),"2,701 gcell edges over the adjusted capacity, all with free tracks",0,9198,52472,correlation.rst
+r22,cpr_partition,"as r21, global placement seed 7 on make's command line",final (routed after the hold ECO),3.05,0,3.99 (FF),"2,529 gcell edges over the adjusted capacity, all with free tracks",0,9164,51657,correlation.rst
+r23,cpr_partition,"as r21 with values fitted on r21 and r22 (fifth correlation attempt, not adopted)",final (routed after the hold ECO),2.75,0,3.51 (FF),"2,719 gcell edges over the adjusted capacity, all with free tracks",0,9286,53827,correlation.rst
