@@ -33,6 +33,7 @@ package cpr_stim_pkg;
     real gain;
     int format;
     bit noiseless;
+    real inner_share;
 
     // symbols and phase of the last superframe
     int tx_x_i[];
@@ -50,6 +51,7 @@ package cpr_stim_pkg;
       phase = TWO_PI * uniform();
       gain = 1.0;
       noiseless = 0;
+      inner_share = -1.0;
       set_snr(snr_db);
     endfunction
 
@@ -79,6 +81,29 @@ package cpr_stim_pkg;
       if (format)
         return -240 + 32 * int'($urandom_range(15, 0));
       return -224 + 64 * int'($urandom_range(7, 0));
+    endfunction
+
+    // Where the share is set, that share of the data points is drawn from
+    // below 20,000 LSB squared and the rest from above, which splits 64-QAM
+    // between its 16 innermost points (weight 0) and the others.
+    function void data_point(output int point_i, output int point_q);
+      bit inner;
+      if (inner_share < 0.0) begin
+        point_i = level();
+        point_q = level();
+        return;
+      end
+      inner = uniform() < inner_share;
+      do begin
+        point_i = level();
+        point_q = level();
+      end while ((point_i * point_i + point_q * point_q < 20000) != inner);
+    endfunction
+
+    // pilots at half amplitude for weight 0, as the first cycle's lane 0
+    function int pilot_amplitude();
+      if (inner_share < 0.0) return PILOT_LEVEL;
+      return uniform() < inner_share ? PILOT_LEVEL / 2 : PILOT_LEVEL;
     endfunction
 
     function int quantize(real value);
@@ -123,16 +148,17 @@ package cpr_stim_pkg;
       for (int n = 0; n < symbols; n++) begin
         if (n % frame.cfg.spacing == 0) begin
           int k;
+          int amplitude;
           k = n / frame.cfg.spacing;
-          tx_x_i[n] = PILOT_LEVEL * signs_x[2 * k];
-          tx_x_q[n] = PILOT_LEVEL * signs_x[2 * k + 1];
-          tx_y_i[n] = PILOT_LEVEL * signs_y[2 * k];
-          tx_y_q[n] = PILOT_LEVEL * signs_y[2 * k + 1];
+          amplitude = pilot_amplitude();
+          tx_x_i[n] = amplitude * signs_x[2 * k];
+          tx_x_q[n] = amplitude * signs_x[2 * k + 1];
+          amplitude = pilot_amplitude();
+          tx_y_i[n] = amplitude * signs_y[2 * k];
+          tx_y_q[n] = amplitude * signs_y[2 * k + 1];
         end else begin
-          tx_x_i[n] = level();
-          tx_x_q[n] = level();
-          tx_y_i[n] = level();
-          tx_y_q[n] = level();
+          data_point(tx_x_i[n], tx_x_q[n]);
+          data_point(tx_y_i[n], tx_y_q[n]);
         end
         true_phase[n] = phase;
         receive(tx_x_i[n], tx_x_q[n], phase, frame.x_i[n], frame.x_q[n]);

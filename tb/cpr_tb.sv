@@ -519,6 +519,98 @@ module cpr_tb;
     mismatch_cycles++;
   endfunction
 
+  // moving average weights of the compared cycles, from the model
+  localparam int COUNT_BINS = 6;
+
+  int member_seen [2][N][5][2];
+  int count_seen [2][N][COUNT_BINS];
+  int cut_count_seen [2][N][COUNT_BINS];
+  int border_seen [2][2][4];
+  cpr_superframe last_model;
+  int last_index = -1;
+  longint last_cycle = -1;
+
+  function automatic cpr_pol_result polarization(cpr_superframe model, int pol);
+    return pol == 0 ? model.x : model.y;
+  endfunction
+
+  function automatic void tally_weights(cpr_superframe model, int index);
+    int cycles;
+    cycles = model.cycles;
+    for (int pol = 0; pol < 2; pol++) begin
+      cpr_pol_result result;
+      result = polarization(model, pol);
+      for (int j = 0; j < N; j++) begin
+        int n;
+        int count;
+        bit cut;
+        n = index * N + j;
+        count = 0;
+        for (int d = -2; d <= 2; d++) begin
+          if (n + d >= 0 && n + d < model.symbols) begin
+            member_seen[pol][j][d + 2][result.weight[n + d]]++;
+            count += result.weight[n + d];
+          end
+        end
+        cut = (index == 0 && j < 2) || (index == cycles - 1 && j >= N - 2);
+        if (cut) cut_count_seen[pol][j][count]++;
+        else count_seen[pol][j][count]++;
+      end
+    end
+
+    // weights beside a cut, superframes back to back
+    if (index == 0 && last_model != null && last_cycle == cycle - 1 && last_index == last_model.cycles - 1) begin
+      for (int pol = 0; pol < 2; pol++) begin
+        cpr_pol_result ending;
+        cpr_pol_result starting;
+        ending = polarization(last_model, pol);
+        starting = polarization(model, pol);
+        border_seen[pol][0][2 * ending.weight[last_model.symbols - 2] + ending.weight[last_model.symbols - 1]]++;
+        border_seen[pol][1][2 * starting.weight[0] + starting.weight[1]]++;
+      end
+    end
+    last_model = model;
+    last_index = index;
+    last_cycle = cycle;
+  endfunction
+
+  // bins that the stimulus must reach
+  int bins_missing = 0;
+
+  function automatic void bin_missing(bit print, string text);
+    if (print && bins_missing < 16) $display("NOTE weight bin missing: %0s", text);
+    bins_missing++;
+  endfunction
+
+  function automatic int weight_bins_missing(bit print);
+    bins_missing = 0;
+    for (int pol = 0; pol < 2; pol++) begin
+      for (int j = 0; j < N; j++) begin
+        int cut_limit;
+        cut_limit = (j == 0 || j == N - 1) ? 3 : (j == 1 || j == N - 2) ? 4 : -1;
+        for (int d = 0; d < 5; d++) begin
+          for (int w = 0; w < 2; w++) begin
+            if (member_seen[pol][j][d][w] == 0)
+              bin_missing(print, $sformatf("polarization %0d lane %0d member %0d weight %0d", pol, j, d - 2, w));
+          end
+        end
+        for (int c = 0; c < COUNT_BINS; c++) begin
+          if (count_seen[pol][j][c] == 0)
+            bin_missing(print, $sformatf("polarization %0d lane %0d cnt %0d", pol, j, c));
+          if (c <= cut_limit && cut_count_seen[pol][j][c] == 0)
+            bin_missing(print, $sformatf("polarization %0d lane %0d cnt %0d in a cut window", pol, j, c));
+        end
+      end
+      for (int pair = 0; pair < 4; pair++) begin
+        if (border_seen[pol][0][pair] == 0)
+          bin_missing(print, $sformatf("polarization %0d weights %02b in the last cycle before a first one", pol, pair));
+        if (border_seen[pol][1][pair] == 0)
+          bin_missing(print, $sformatf("polarization %0d weights %02b in the first cycle after a last one", pol, pair));
+      end
+    end
+    return bins_missing;
+  endfunction
+
   always @(negedge clk_core) begin
     if (checking && cycle >= check_from) begin
       out_word_t actual;
@@ -539,6 +631,7 @@ module cpr_tb;
         expected_index.delete(cycle);
         where = $sformatf("(input cycle %0d, frame %0d cycle %0d)", cycle - LATENCY, frame.id, index);
         if (frame.candidate.size() == 1) begin
+          tally_weights(frame.candidate[0], index);
           if (compare_words(expected_word(frame, 0, index), actual, 1, where) != 0) begin
             frame.errors[0]++;
             errors++;
@@ -1434,6 +1527,16 @@ module cpr_tb;
     queue_frame(make_frame(cfg, 20, channel));
     wait_drained();
     check_counters("P=49");
+
+    // weights 0 and 1 at every window position, every cnt, every pair
+    // beside a cut
+    channel.inner_share = 0.5;
+    void'($value$plusargs("inner_share=%f", channel.inner_share));
+    for (int i = 0; i < 200; i++) queue_frame(make_frame(cfg, 13 + i % 4, channel));
+    wait_drained();
+    check_counters("P=49, weights");
+    if (weight_bins_missing(0) > 0)
+      fail($sformatf("%0d weight bins not reached", weight_bins_missing(1)));
   endtask
 
   // phase wraps, fast drift, clipping and extreme samples, on the defaults;
@@ -1818,6 +1921,7 @@ module cpr_tb;
       if (valid_first < 0) fail("no valid output, throughput not measured");
       else $display("FIGURE symbols_per_cycle %0.3f", real'(valid_cycles * N) / real'(valid_last - valid_first + 1));
     end
+    $display("NOTE weight bins missing: %0d", weight_bins_missing(1));
     if (mismatch_cycles > 0)
       $display("%0d output cycles mismatch, from cycle %0d to %0d", mismatch_cycles, mismatch_first, mismatch_last);
     $display("%0s: %0d core cycles, %0d superframes, %0d errors", test_name, cycle, frame_count, errors);

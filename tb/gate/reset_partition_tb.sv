@@ -13,6 +13,8 @@ module reset_partition_tb;
 
   wire [2*RES_W-1:0]          nb_prev_res_o;
   wire [2*RES_W-1:0]          nb_next_res_o;
+  wire [1:0]                  nb_prev_weight_o;
+  wire [1:0]                  nb_next_weight_o;
   wire [SAMPLE_W*LANES-1:0]   res_i;
   wire [SAMPLE_W*LANES-1:0]   res_q;
   wire [OUT_PHASE_W*LANES-1:0] res_phase;
@@ -42,8 +44,12 @@ module reset_partition_tb;
     .cfg_index('0),
     .nb_prev_res_i('0),
     .nb_prev_res_o,
+    .nb_prev_weight_i('0),
+    .nb_prev_weight_o,
     .nb_next_res_i('0),
     .nb_next_res_o,
+    .nb_next_weight_i('0),
+    .nb_next_weight_o,
     .res_i,
     .res_q,
     .res_phase,
@@ -80,8 +86,10 @@ module reset_partition_tb;
     end
 
     // unknown datapath outputs, for the record
-    $display("NOTE unknown output bits: nb_prev_res_o %0d, nb_next_res_o %0d, res_i %0d, res_q %0d, res_phase %0d, scan_out %0d",
+    $display("NOTE unknown output bits: nb_prev_res_o %0d, nb_next_res_o %0d, nb_prev_weight_o %0d, nb_next_weight_o %0d, res_i %0d, res_q %0d, res_phase %0d, scan_out %0d",
              unknown_bits(nb_prev_res_o, $bits(nb_prev_res_o)), unknown_bits(nb_next_res_o, $bits(nb_next_res_o)),
+             unknown_bits(nb_prev_weight_o, $bits(nb_prev_weight_o)),
+             unknown_bits(nb_next_weight_o, $bits(nb_next_weight_o)),
              unknown_bits(res_i, $bits(res_i)), unknown_bits(res_q, $bits(res_q)),
              unknown_bits(res_phase, $bits(res_phase)), unknown_bits(scan_out, $bits(scan_out)));
     $display("clock gates probed: %0d, SRAMs probed: %0d, failures: %0d", reset_probe_pkg::gates,
