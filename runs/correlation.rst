@@ -670,6 +670,34 @@ hook in ``tools/`` and the crowding, the fifth attempt is not adopted: the
 flow keeps the fourth attempt's settings and values, which r19 and r20
 judged.
 
+On the weighted moving average (r15)
+------------------------------------
+
+Run r15 is the first of the new RTL with this flow (commit e28e427, both
+levels at 4 threads), and none of its data went into a fit, so it judges
+the fourth attempt's values on a fresh run. ``make correlation`` on each
+level (flow's timer on the final extraction; sign-off's timer in brackets):
+
+=====  ==========================================  ===============================
+level  capacitance, global route against OpenRCX   1,000 worst setup endpoints
+=====  ==========================================  ===============================
+part.  M2 -3.29%, M3 -2.89%, M4 -6.28%, M5 -7.08%  9 beyond 20 ps, up to 38.0 ps
+                                                   (59, up to 71.5 ps)
+top    M2 -2.97%, M3 +1.49%, M4 +3.01%, M5 +0.49%  18 beyond 20 ps, up to
+       M6 +1.25%, M7 -0.99%                        149.6 ps (17)
+=====  ==========================================  ===============================
+
+At the partition, M4 and M5 now read 6 to 7% low, where r19 was within
+1.6%, so the router put more wire on M4 and M5 than the global route counted
+there (the per-net cause was not traced), and eight of
+the nine endpoints beyond 20 ps are again neighbor outputs
+(``nb_next_res_o[26]``: global route 30.5 ps, extraction 68.5 ps). At the top
+every layer is within 5% on this run, but the slack bound fails on 18
+endpoints, the worst an output-stage register (``result_x_q_q[75]``, global
+route 27.0 ps against 176.6 ps extracted) and partition pins of the
+broadcast. Their cause was not traced in this run. Neither bound holds at
+both levels on r15.
+
 Open
 ----
 
