@@ -183,8 +183,17 @@ T_KEYS = $(TOP_BUILD)/keys
 TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) PARTITION_VIEWS=$(PARTITION_VIEWS) $(FLOW_TOOL)
 
+# The top is built on the routed partition's views. Built in this checkout,
+# they are copied over the placed ones by views-partition, which must end
+# before the top reads them, also under make -j.
+ifeq ($(PARTITION_VIEWS),$(PARTITION_BUILD))
+TOP_VIEW_INPUTS = | views-partition
+else
+TOP_VIEW_INPUTS = $(T_VIEW_LIBS)
+endif
+
 # synthesis
-$(T_KEYS)/synth: $(P_LISTS)/done $(T_VIEW_LIBS) FORCE
+$(T_KEYS)/synth: $(P_LISTS)/done FORCE $(TOP_VIEW_INPUTS)
 	$(call update_key,$@,$(TOP_RTL) $(TOP_SDC) $(P_LISTS)/dont_use.txt $(TOOLS_DIR)/synth.tcl \
 	  $(P_WC_NLDM_LIB_FILES) $(P_SLOW_LIB),$(TOP) $(TOP_RTL) $(SYNTH_SETTINGS))
 
