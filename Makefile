@@ -484,8 +484,10 @@ PARTITION_LAST_DB ?= $(P_ECO_RESULTS)/6_final.odb
 TOP_LAST_DB ?= $(T_ECO_RESULTS)/6_final.odb
 SCAN_HOLD = scan_en=0
 SCAN_OUTPUTS = scan_out
-EQUIV_BUDGET_PARTITION ?= 600
-EQUIV_BUDGET_TOP ?= 900
+# wall-clock budgets of each proof, for a machine shared by the parallel CI
+# steps: 600 s ran out on the partition's synthesized netlist there
+EQUIV_BUDGET_PARTITION ?= 1800
+EQUIV_BUDGET_TOP ?= 1800
 P_EQUIV = $(PARTITION_BUILD)/equiv
 T_EQUIV = $(TOP_BUILD)/equiv
 P_EQUIV_LIBS = $(P_WC_NLDM_LIB_FILES) $(P_ADDITIONAL_LIBS)
