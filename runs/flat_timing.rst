@@ -246,6 +246,68 @@ at least 0.5 ps at SS and 0.3 ps at FF for flat timing. The flat run reads
 the flow's extraction and sign-off its own, so part of these differences
 comes from the extraction.
 
+On the weighted moving average (r14)
+------------------------------------
+
+The same script (commit c4fa47b) read the top and the partition of r14, the
+first layouts of the weighted moving average, with the arguments of ``make
+flat-timing`` apart from the output folders. The four sessions ran in two
+invocations, since the machine was shared: func at SS and FF and shift at FF
+in the first, shift at SS in the second (a first shift SS session was
+stopped by hand after 3 s and run again). Inputs, SHA-256 (first 12
+digits): top ``final.v`` eac35bda7bdf, ``final.spef`` 9b70c8d84bbd, partition
+``final.v`` 9f6fd0f84811, ``final.spef`` ee960323b104, ``cpr_top.sdc``
+eb2e68608b7d.
+
+.. list-table:: Flat timing on top r14 and partition r14, ps
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+     - Unclocked, unconstrained
+     - Released SE pins
+     - Time, peak memory
+     - Result
+   * - func
+     - SS
+     - +14.92
+     - +17.30
+     - 0, 0
+     - 0
+     - 1,090 s, 6.8 GB
+     - pass
+   * - func
+     - FF
+     - +205.70
+     - +6.71
+     - 0, 0
+     - 0
+     - 906 s, 6.8 GB
+     - pass
+   * - shift
+     - SS
+     - +374.29
+     - +17.30
+     - 0, 0
+     - 17
+     - 750 s, 6.6 GB
+     - pass
+   * - shift
+     - FF
+     - +538.79
+     - +6.71
+     - 0, 0
+     - 17
+     - 751 s, 6.7 GB
+     - pass
+
+TNS is 0 in every session. Inside the partitions the worst hold is +25.69 ps
+at SS and +8.44 ps at FF, and the worst setup +14.92 ps at SS. The
+endpoint-by-endpoint comparison with the partition's own sign-off run, made
+above for r11, was not repeated on r14.
+
 Earlier runs
 ------------
 

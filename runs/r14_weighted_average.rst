@@ -101,3 +101,29 @@ router violations          0            0
 The top's SLVT share rose from 9.5% to 20.9%, within the 35% cap: timing
 repair at this placement chose SLVT where r11's had sized up. It was not
 traced further.
+
+The whole sign-off run of the top (``signoff run signoff/cpr_top.toml -j 8
+--record``, in the same work tree, with the locked limits beside it) ended::
+
+    PASS  drc          3 of 3 items passed, 8876 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail die_area_um2: 1.8849e+05 (at most 1.8816e+05) [open: the die grows ...]
+    SIGNOFF OPEN cpr_top (not signed off): 28 passed; open: goals
+
+Every check but the outline goal passed: setup +36.2 ps, hold +6.7 ps, the
+drop 1.30% (VDD) and 1.65% (VSS) against 2%, 474.2 mW, and the port registers
+within 13.1, 10.0 and 8.5 ps of the mean clock arrival at SS, TT and FF
+(34.5 ps allowed). The top is not signed off while the outline goal stands
+missed.
+
+Not checked in this run
+-----------------------
+
+- The bench's tally of the weights joined after this run, so its bench,
+  mutant and coverage checks used the bench before it.
+- Flat timing across the hierarchy on r14's layouts: see the flat timing
+  record.
+- The flow of commit 0a49043 (sign-off's extraction in the routed stages,
+  fitted values, stage margins) was not used here; run r15 built both levels
+  with it and had no sign-off run.
