@@ -16,6 +16,8 @@ r12,cpr_partition,"bb7415a with the fitted per-layer values (flow/scripts/techno
 r13,cpr_top,"659327a (the port register ECO before the hold ECO), on r11's partition views",final (routed after the port register and hold ECOs),3.90,0,6.10 (FF),"372 gcell edges over the adjusted capacity, none short",0,128928 (partitions included),96362,r13_top_port_skew.rst
 r14,cpr_partition,"6685d8a: the weighted moving average, the outline held at its frozen core (first try at d4b84e1 stopped in the hold ECO with 219 router violations at the SRAM pins)",final (routed after the hold ECO),2.09,0,2.92 (FF),"1 gcell edge over the adjusted capacity by 1 track, none short",0,9058,53094,r14_weighted_average.rst
 r14,cpr_top,"99d01f4 (port register ECO judging both scenes), on r14's partition views; die 613.98 x 306.99 um",final (routed after the port register and hold ECOs),30.79,0,6.72 (FF),"404 gcell edges over the adjusted capacity by 416 tracks, none short",0,128993 (partitions included),101076,r14_weighted_average.rst
+r15,cpr_partition,"e28e427: the weighted moving average with the flow of 0a49043 (sign-off's extraction in the routed stages, global-route adjustments, fitted values, stage margins); no sign-off run",final (routed after the hold ECO),3.05,0,5.14 (FF),"151 gcell edges over the adjusted capacity by 165 tracks, none short",0,9174,53384,correlation.rst
+r15,cpr_top,"e28e427, on r15's partition views; no sign-off run",final (routed after the port register and hold ECOs),16.49,0,7.01 (FF),"550 gcell edges over the adjusted capacity by 568 tracks, none short",0,128789 (partitions included),100137,correlation.rst
 r16,cpr_partition,"2fd6a50 with sign-off's extraction in the routed stages and the global-route adjustments by layer, platform values",final (routed after the hold ECO),1.67,0,2.37 (FF),"95 gcell edges over the adjusted capacity, all with free tracks",0,9267,52396,correlation.rst
 r17,cpr_partition,"as r16, global placement seed 7 on make's command line",final (routed after the hold ECO),2.33,0,2.64 (FF),"83 gcell edges over the adjusted capacity, all with free tracks",0,9136,51902,correlation.rst
 r18,cpr_partition,"as r16 with each level's fitted values and every measured margin as a repair target (a trial, not adopted)",final (routed after the hold ECO),3.00,0,3.63 (FF),"103 gcell edges over the adjusted capacity, all with free tracks",0,9885,61999,correlation.rst
