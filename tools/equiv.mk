@@ -46,7 +46,7 @@ printf '%s\n' \
   'verilog_design2_top: $(2)' \
   'liberty_files: [$(call equiv_list,$(patsubst %,"%",$(realpath $(3))))]' \
   'mode: replace' \
-  'golden_x: free' \
+  'golden_x: dont_care' \
   'coarse_cells: true' \
   'no_guess: true' \
   'clock: [$(call equiv_list,$(4))]' \
@@ -59,6 +59,11 @@ printf '%s\n' \
   'log_file: eqcheck.log' \
   > $(1)/job.yaml
 endef
+
+# An x of the RTL may be any value in the netlist. The moving average reads
+# its reciprocal table at a member count that never exceeds 5 from a 3-bit
+# count, whose values 6 and 7 read x, and synthesis fills them freely; with
+# golden_x: free the partition's proof stayed inconclusive on those registers.
 
 # The checker refuses a path through a link, and build/ is one, so it runs
 # in the physical folder. Only exit 0 is a proof: 1 is a difference, 2 no
