@@ -608,15 +608,30 @@ power-sources: final-top
 
 # sign-off: both levels rebuilt to GDS from this checkout, ECOs included, a
 # whole run of the sign-off command at each level, the partition first, and
-# the project's own checks. Each failure is open work; make -k runs the rest.
-.PHONY: signoff signoff-partition signoff-top signoff-own
-signoff: signoff-partition signoff-top signoff-own
+# the project's own checks. Each failure is open work, and the steps after it
+# still run. The top's whole run takes most of the machine's memory, so it
+# runs alone, after the partition's run and the own checks; the stage margins
+# are then judged against both runs.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-partition signoff-top signoff-top-run signoff-own signoff-margins
+signoff:
+	$(MAKE) -k signoff-partition signoff-own; status=$$?; \
+	$(MAKE) signoff-top-run || status=1; \
+	$(MAKE) -k signoff-margins || status=1; \
+	exit $$status
 
 signoff-partition: final-partition views-partition
-	cd $(ROOT) && signoff run signoff/$(PARTITION).toml
+	cd $(ROOT) && signoff run signoff/$(PARTITION).toml $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-partition power-sources
-	cd $(ROOT) && signoff run signoff/$(TOP).toml
+signoff-top: signoff-partition
+	$(MAKE) signoff-top-run
+
+signoff-top-run: power-sources
+	cd $(ROOT) && signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+
+signoff-margins:
+	$(MAKE) stage-margins SIGNOFF_RUN=$(BUILD)/signoff/$(PARTITION)
+	$(MAKE) stage-margins CORRELATION_LEVEL=$(TOP) SIGNOFF_RUN=$(BUILD)/signoff/$(TOP)
 
 # the testbench's own self-test: faulty copies of the RTL that it must catch
 .PHONY: bench-selftest
@@ -624,7 +639,11 @@ bench-selftest:
 	cd $(ROOT) && JOBS=4 bash tb/bench_selftest.sh
 
 signoff-own: bench-selftest check-floorplan check-slvt scan-shift-partition scan-shift-top reset-sim-partition reset-sim-top \
-  sim-selftest-partition sim-selftest-top flat-timing correlation correlation-selftest model-selftest
+  sim-selftest-partition sim-selftest-top flat-timing correlation correlation-top correlation-selftest model-selftest
+
+.PHONY: correlation-top
+correlation-top: final-top
+	$(MAKE) correlation CORRELATION_LEVEL=$(TOP)
 
 # SLVT share of each routed level, against the specification's 35%
 SLVT_LIMIT_PCT = 35
