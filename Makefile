@@ -638,8 +638,8 @@ signoff-margins:
 bench-selftest:
 	cd $(ROOT) && JOBS=4 bash tb/bench_selftest.sh
 
-signoff-own: bench-selftest check-floorplan check-slvt scan-shift-partition scan-shift-top reset-sim-partition reset-sim-top \
-  sim-selftest-partition sim-selftest-top flat-timing correlation correlation-top correlation-selftest model-selftest
+signoff-own: bench-selftest check-floorplan check-slvt sims-partition sims-top flat-timing correlation correlation-top \
+  correlation-selftest model-selftest
 
 .PHONY: correlation-top
 correlation-top: final-top
@@ -655,6 +655,15 @@ check-slvt: check-flow
 
 # gate-level simulation of the layout netlists
 include $(TOOLS_DIR)/sim.mk
+
+# The simulations read the routed netlist where there is one, so under make
+# -j they wait for their level's flow. They share a folder and run in turn.
+.PHONY: sims-partition sims-top
+sims-partition: final-partition $(SIM_BUILD)/vt_models.v
+	$(MAKE) -j1 -k scan-shift-partition reset-sim-partition sim-selftest-partition
+
+sims-top: final-top $(SIM_BUILD)/vt_models.v
+	$(MAKE) -j1 -k scan-shift-top reset-sim-top sim-selftest-top
 
 # pre-route parasitics and stage margins against extraction and sign-off
 include $(ROOT)/flow/correlation.mk
