@@ -670,3 +670,6 @@ include $(ROOT)/flow/correlation.mk
 
 # flat timing across the hierarchy
 include $(ROOT)/flow/flat_timing.mk
+
+# hand-off views of both levels and their read-back
+include $(ROOT)/flow/views.mk
