@@ -303,7 +303,8 @@ route-top: $(T_RESULTS)/5_route.odb
 # The routed stages extract as sign-off does, in a session of its own.
 EXTRACTION_SCRIPTS = extraction.tcl rcx.tcl
 
-# hold ECO on the routed database, as at the partition
+# hold ECO on the routed database, as at the partition, after the port
+# register ECO and a repair of slew and capacitance on sign-off's extraction
 T_ECO_RESULTS = $(TOP_FINAL_RESULTS)
 T_ECO_REPORTS = $(TOP_BUILD)/reports/asap7/$(TOP)/eco
 # Before the hold ECO, tree buffers that only balance levels come out of the
@@ -314,7 +315,8 @@ PORT_SKEW_SETTINGS = PORT_SKEW_CLOCK=clk_core PORT_SKEW_LIMIT_PCT=5 PORT_SKEW_MA
   TREE_BUFFER_CELLS=BUF TREE_BUFFER_NAMES=clkbuf_
 
 $(T_KEYS)/eco: $(T_KEYS)/route FORCE
-	$(call update_key,$@,$(T_KEYS)/route $(addprefix $(ROOT)/flow/scripts/,eco_hold.tcl eco_trim.tcl back_end.tcl vt_cap.tcl $(EXTRACTION_SCRIPTS)) \
+	$(call update_key,$@,$(T_KEYS)/route $(addprefix $(ROOT)/flow/scripts/,eco_electrical.tcl eco_hold.tcl eco_trim.tcl back_end.tcl \
+	  vt_cap.tcl $(EXTRACTION_SCRIPTS)) \
 	  $(ROOT)/flow/$(TOP)/port_skew.tcl $(TOP_SDC) $(TOP_CONFIG),$(PORT_SKEW_SETTINGS))
 
 $(T_ECO_RESULTS)/5_route.odb: $(T_KEYS)/eco $(T_RESULTS)/5_route.odb
@@ -325,6 +327,9 @@ $(T_ECO_RESULTS)/5_route.odb: $(T_KEYS)/eco $(T_RESULTS)/5_route.odb
 	  $(PORT_SKEW_SETTINGS) run RUN_SCRIPT=$(ROOT)/flow/$(TOP)/port_skew.tcl RUN_LOG_NAME_STEM=5_3_skew
 	@grep -E '^port_skew' $(TOP_BUILD)/logs/asap7/$(TOP)/eco/5_3_skew.log
 	cp $(T_RESULTS)/5_route.sdc $(T_ECO_RESULTS)/5_0_eco_in.sdc
+	$(TOP_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) $(TOP_FLOW_TOOL) FLOW_VARIANT=eco TREE_SDC_FILE=$(TOP_SDC) \
+	  run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_electrical.tcl RUN_LOG_NAME_STEM=5_3_electrical
+	@grep -E '^electrical' $(TOP_BUILD)/logs/asap7/$(TOP)/eco/5_3_electrical.log
 	$(TOP_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) $(TOP_FLOW_TOOL) FLOW_VARIANT=eco TREE_SDC_FILE=$(TOP_SDC) \
 	  run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@grep -E '^eco' $(TOP_BUILD)/logs/asap7/$(TOP)/eco/5_4_eco.log
