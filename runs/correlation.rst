@@ -698,6 +698,38 @@ route 27.0 ps against 176.6 ps extracted) and partition pins of the
 broadcast. Their cause was not traced in this run. Neither bound holds at
 both levels on r15.
 
+The release run (r25)
+---------------------
+
+Run r25 (``make signoff`` from a clean clone of commit 1f5fbd5, the flow of
+r15 with the top's electrical ECO stage of a54d3e3) is the final run of both
+levels. Its partition is the same layout as r15's and r24's, bit for bit in
+the flow's figures, so the partition's correlation is r15's. The top differs
+from r15 by one buffer that the electrical ECO resized (BUFx3 to BUFx6f on
+``smp_y_q_q[0][17]/D``). ``make correlation`` and ``make correlation-top`` on
+r25 (flow's timer on sign-off's extraction; sign-off's timer in brackets):
+
+=====  ==========================================  ===============================
+level  capacitance, global route against OpenRCX   1,000 worst setup endpoints
+=====  ==========================================  ===============================
+part.  M2 -3.29%, M3 -2.89%, M4 -6.28%, M5 -7.08%  9 beyond 20 ps, -38.0 to +21.1
+                                                   ps (59, -71.5 to +21.1 ps)
+top    M2 -2.92%, M3 +1.48%, M4 +3.00%, M5 +0.46%  18 beyond 20 ps, -149.6 to
+       M6 +1.23%, M7 -0.98%                        +26.4 ps (17, -149.2 to +25.9)
+=====  ==========================================  ===============================
+
+The capacitance bound holds at the top and misses on the partition's M4 and
+M5; the slack bound misses at both levels, on the same endpoints as r15 (the
+partition's neighbor outputs; the top's ``result_x_q_q[75]``, four
+``part_soft_gain_q`` registers, partition pins of the broadcast, and five
+remainder registers of the Y smoother's divider, where the global route is
+optimistic by 23 to 26 ps). The stage margins (``make signoff-margins``
+against r25's two whole sign-off runs) pass at both levels: no endpoint that
+meets its stage margin fails sign-off, and no endpoint fails sign-off at all.
+The worst losses that the margins must cover on r25's top, at the final
+stage for hold, were +10.86 ps on register data, +4.72 ps at an input port
+and +4.69 ps at a partition pin (``make signoff-margins``).
+
 Open
 ----
 

@@ -308,6 +308,50 @@ at SS and +8.44 ps at FF, and the worst setup +14.92 ps at SS. The
 endpoint-by-endpoint comparison with the partition's own sign-off run, made
 above for r11, was not repeated on r14.
 
+The release run (r25)
+---------------------
+
+``make flat-timing`` within ``make signoff`` of run r25 (commit 1f5fbd5),
+on the final layouts of both levels, one session at a time at 4 threads.
+Since commit 0a49043 the flow's final SPEF of each level comes from
+sign-off's extraction (OpenRCX), so the flat sessions and the sign-off runs
+read the same parasitics. The figures equal those of r24, whose layouts were
+the same.
+
+======  ======  ==========  ==========  ========  ============  =========
+mode    corner  setup WNS   hold WNS    failing   time, memory  result
+======  ======  ==========  ==========  ========  ============  =========
+func    SS      +16.67      +21.12      0         409 s, 7.3 GB pass
+func    FF      +194.01     -3.39       21 hold   410 s, 7.3 GB fail
+shift   SS      +393.71     +21.12      0         375 s, 7.2 GB pass
+shift   FF      +552.64     +7.02       0         362 s, 7.2 GB pass
+======  ======  ==========  ==========  ========  ============  =========
+
+(ps; no endpoint is unconstrained and no register unclocked in any session;
+the 17 clock gates' rising arrival is the same in func and shift at each
+corner.)
+
+The 21 failing endpoints of func at FF are the top's input registers behind
+``in_*`` ports (worst ``in_x_q[39]`` to ``u_input.x_q[39]``, -3.39 ps, total
+-28.55 ps). The port budgets count from the register nearest the mean clock
+arrival over all 124,254 registers of the flat netlist, which the
+constraints' helper chooses. In func at FF that is a partition register
+(``u_part_x1/lane[1]...z_q[8][10]``, clock arrival 304.98 ps), earlier than
+the top's own registers (mean 345.95 ps at FF), so the input delay starts
+earlier and hold at the input registers reads worse. The top's sign-off,
+where the partitions are timing views, counts from a register of the top,
+and so does the shift session at FF (``u_smoother_y.u_divide3...``), which
+gives +7.02 ps on the same paths, as the top's sign-off does. The miss
+stands as listed in ``signoff/pending`` (``flat_timing``): it was not
+changed by moving the reference, since the helper that picks it belongs to
+the sign-off command.
+
+Across the partition boundary the worst hold is +24.59 ps at FF and the
+worst setup +57.80 ps at SS. Inside a partition the worst hold is +10.04 ps
+at FF and +28.48 ps at SS, against +6.72 ps at FF in the partition's own
+sign-off run, so flat timing finds hold inside a partition no worse than the
+partition alone, and no margin is kept in the partition for it.
+
 Earlier runs
 ------------
 

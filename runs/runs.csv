@@ -26,3 +26,7 @@ r20,cpr_top,"as r19, on r19's partition views",final (routed after the port regi
 r21,cpr_partition,"as r19 with nets over 25 um on M4 and M5 at global route (fifth correlation attempt)",final (routed after the hold ECO),3.05,0,5.11 (FF),"2,701 gcell edges over the adjusted capacity, all with free tracks",0,9198,52472,correlation.rst
 r22,cpr_partition,"as r21, global placement seed 7 on make's command line",final (routed after the hold ECO),3.05,0,3.99 (FF),"2,529 gcell edges over the adjusted capacity, all with free tracks",0,9164,51657,correlation.rst
 r23,cpr_partition,"as r21 with values fitted on r21 and r22 (fifth correlation attempt, not adopted)",final (routed after the hold ECO),2.75,0,3.51 (FF),"2,719 gcell edges over the adjusted capacity, all with free tracks",0,9286,53827,correlation.rst
+r24,cpr_partition,"7f853c6, make signoff from a clean clone (the flow of r15); whole sign-off SIGNOFF PASS",final (routed after the hold ECO),3.05,0,5.14 (FF),"151 gcell edges over the adjusted capacity by 165 tracks, none short",0,9174,52878 (standard cells with taps),r24_release_candidate.rst
+r24,cpr_top,"7f853c6, then a54d3e3 for the ECO stages (electrical ECO added after the first whole sign-off failed one slew at 326 ps against 320 ps); second whole sign-off SIGNOFF OPEN on the outline goal alone",final (routed after the port register, electrical and hold ECOs),16.49,0,7.01 (FF),"550 gcell edges over the adjusted capacity by 568 tracks, none short",0,128790 (partitions included),101925 (standard cells with taps),r24_release_candidate.rst
+r25,cpr_partition,"1f5fbd5, release run: make signoff and the views from a clean clone; whole sign-off SIGNOFF PASS",final (routed after the hold ECO),3.05,0,5.14 (FF),"151 gcell edges over the adjusted capacity by 165 tracks, none short",0,9174,52878 (standard cells with taps),r25_release.rst
+r25,cpr_top,"1f5fbd5, release run; whole sign-off SIGNOFF OPEN on the outline goal alone",final (routed after the port register, electrical and hold ECOs),16.49,0,7.01 (FF),"550 gcell edges over the adjusted capacity by 568 tracks, none short",0,128790 (partitions included),101925 (standard cells with taps),r25_release.rst
