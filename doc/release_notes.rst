@@ -1,0 +1,138 @@
+frogbit-cpr release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the tag ``v1.0``. Its figures come from run r25, a ``make
+-j3 signoff SIGNOFF_FLAGS=--record`` followed by ``make views`` and ``make
+views-check``, from a clean clone of commit 1f5fbd5 with an empty
+``build/``. The commits between 1f5fbd5 and the tag change records and
+documents only.
+
+What 1.0 contains
+~~~~~~~~~~~~~~~~~
+
+- The RTL of both levels: the partition ``cpr_partition`` (two lanes, one
+  128x64 SRAM, the weighted moving average) and the top ``cpr_top`` (input
+  stage, pilot path, smoothers, block schedulers, eight partitions, output
+  stage, the AHB-Lite slave and the clock-domain crossings), as the design
+  specification and the interface manual define them.
+- The reference model and the testbench, with the testbench's self-test and
+  the model's self-test (testbench manual).
+- The constraints of both modes, ``func`` and ``shift``, for both levels.
+- The flow from RTL to GDS at both levels: synthesis, floorplan and pin
+  plan, power grid and bump feed points, scan insertion and stitching, the
+  clock trees, placement and routing with per-layer values and stage
+  margins, and the ECO stages (the partition's hold ECO; the top's port
+  register, electrical and hold ECOs). tools/ names the tool that runs each
+  step.
+- The sign-off configuration of each level and the specification's limits,
+  with ``signoff/pending``.
+- The project's own checks: scan shift and reset simulations of the layout
+  netlists, the floorplan and scan check, the SLVT share, flat timing across
+  the hierarchy, RC correlation and stage margins, and the hand-off views'
+  read-back, each with a self-test on bad inputs.
+- The hand-off views, built by ``make views`` and not committed: for each
+  level the GDS (the top with its partitions merged, the SRAM an empty
+  cell), a LEF abstract (the top's keep-out open on M1 to M7), Liberty at
+  SS, TT and FF, the routed netlist, SPEF from sign-off's extraction and the
+  SDC of each mode.
+- Documents: the design specification, the interface manual, the design
+  review, the integration notes, the scripts' and testbench manuals, the
+  correlation and flat timing records and a record of each run that decided
+  something.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+Run r25 made a whole run of the sign-off command at each level:
+
+- ``cpr_partition``: **SIGNOFF PASS**, 28 checks passed, the lock check
+  among them. Setup +1.58 ps at SS, hold +6.72 ps at FF, static drop 0.29%
+  against its 1%, 49.09 mW at TT on the workload (estimate).
+- ``cpr_top``: **SIGNOFF OPEN**, 28 checks passed, with DRC, LVS, timing,
+  electrical, clocks, crossings, equivalence and drop among them. Setup
+  +16.67 ps at SS, hold +7.02 ps at FF, static drop 1.32% on ``VDD`` and
+  1.68% on ``VSS`` against 2%, port registers within 8.5 ps of the mean
+  clock arrival against 34.5 ps, 476.7 mW at TT (estimate). The one open
+  check is the goal ``die_area_um2``: 188,486 um2 against 188,155 um2.
+
+So the partition is signed off and the top, and with it the block as the
+chip integrates it, is not. The integration notes (section "Sign-off
+status") give the figures in full, and the README the targets.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is not empty, so the release bars (``signoff run
+--release``) were not run. Each row below keeps the block from them.
+
+- ``cpr_top:goals:die_area_um2``: the die is 188,486 um2 (613.98 x 306.99
+  um) against the outline goal of the RTL freeze, 188,155 um2. The weighted
+  moving average added a 2-bit weight to each neighbor link, so 68 instead
+  of 64 wires turn in the middle channel on each side, and the channel's
+  derivation gives 7.83 um instead of 7.56 um (specification, Floorplan).
+- ``rc_correlation``: the flow's global-route parasitics miss the flow's
+  bounds against extraction: on the partition M4 reads 6.28% and M5 7.08%
+  low (bound 5%) and 9 of the 1,000 worst setup endpoints differ by more
+  than 20 ps (up to 38.0 ps, neighbor outputs); at the top every layer is
+  within 3.0% but 18 endpoints differ by more than 20 ps (up to 149.6 ps).
+  Five attempts are recorded (correlation record). Sign-off extracts its
+  own parasitics, so no sign-off figure rests on these values.
+- ``stage_margins``: on r25 no endpoint that meets its stage margin fails
+  sign-off at either level, but the margins were measured with the
+  platform's values and do not bound the tree stage of runs with the fitted
+  values (r19: 35.5 ps lost against a margin of 5 ps).
+- ``model_tracking``: the reference model's self-test misses its bounds on
+  the sparse-pilot fast-drift case alone (64-QAM at 22 dB, P 199, linewidth
+  times symbol period 1e-5): 0.0504 to 0.0527 rad RMS against 0.05 and EVM
+  9.13 to 9.26% against 9.135% on three seeds, without slips and below the
+  interpolated phase (0.0671 rad).
+- ``views_read_back``: the top's Liberty view is pessimistic against flat
+  timing of the same layout by up to 19.4 ps on 13 fabric-clock hold arcs at
+  SS and 14 at FF (``ahb_hwdata`` inputs that drive an AO32 cell with two
+  inputs on one net), against a tolerance of 2 ps; every other arc is within
+  1.1 ps, and the LEF and GDS read back as intended.
+- ``flat_timing``: flat timing of the top with its partitions misses hold by
+  3.39 ps at FF in ``func`` on 21 of the top's input registers, where the
+  flat session's port budgets count from a partition's register, 41 ps
+  earlier than the top's own mean arrival; counted from a top register, as
+  in the top's sign-off and the flat ``shift`` session, the same paths hold
+  by +7.02 ps. The three other sessions pass.
+
+Other limitations, not rows of ``signoff/pending``:
+
+- The SRAM (``fakeregfile_128x64``) has a typical view only. Paths through
+  it at SS and FF, and every power and drop figure, are estimates.
+- The kit has no LVS deck and no antenna rules; LVS traced metal and vias to
+  the cells' pins. DRC ran on a sample of windows (385 of the top's 1,922,
+  36 of the partition's 150).
+- Equivalence to the RTL was proved with ``scan_en`` low only, and the
+  comparison of the synthesized netlist with the RTL rests on 20,000 random
+  cycles for 1,909 of the top's 56,566 compare points and 685 of the
+  partition's 40,133.
+- The moving average's reciprocal table gives x for member counts 6 and 7,
+  which never occur; the equivalence proofs take it as a don't-care.
+- The project generates no test patterns; the scan chains were shifted in
+  simulation without delays.
+- The last CI time reported, on a commit before the top's electrical ECO
+  stage, was 1,744 s; CI has not been timed since that stage was added.
+
+Rebuilding 1.0
+~~~~~~~~~~~~~~
+
+From a clean checkout of the tag, with the machine's tools that the README
+names and ``build/`` empty (or a link to an empty folder)::
+
+    make -j3 signoff SIGNOFF_FLAGS=--record
+    make views
+    make views-check
+
+The first command builds both levels to GDS and runs the sign-off command at
+each level and the project's own checks; it ends with a non-zero status
+while any check is open, and the steps after a failing one still run. Run
+r25 took 80 minutes on 15 cores and 47 GB of memory; the top's sign-off
+run, 37 of those minutes, has the machine to itself, since it takes most of
+its memory.
+``make -j3 check`` is the shorter test command that CI runs.
