@@ -116,8 +116,11 @@ Other limitations, not rows of ``signoff/pending``:
   which never occur; the equivalence proofs take it as a don't-care.
 - The project generates no test patterns; the scan chains were shifted in
   simulation without delays.
-- The last CI time reported, on a commit before the top's electrical ECO
-  stage, was 1,744 s; CI has not been timed since that stage was added.
+- CI (``.ci/run``, ``make -j3 check``) passed on a clean clone of 1f5fbd5 in
+  1,052 s with nothing else on the machine; it runs the flow and the
+  function, early and equivalence checks, not the whole sign-off runs, the
+  layout simulations, flat timing, correlation or the views, which ``make
+  signoff`` and ``make views-check`` run.
 
 Rebuilding 1.0
 ~~~~~~~~~~~~~~

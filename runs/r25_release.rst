@@ -130,3 +130,15 @@ views-check`` ended with status 2:
   ``clk_core`` clock-to-output at FF, 471.24 against 470.39 ps). These are
   the figures of r15, as listed in ``signoff/pending`` (``views_read_back``).
 - The script's self-test passed its 5 cases.
+
+CI
+--
+
+After the views, ``.ci/run`` ran on another clean clone of 1f5fbd5 with an
+empty ``HOME`` and nothing else on the machine. It ended::
+
+    check: every step passed
+    CI time: 1052 s
+
+The time runs from the start of ``make -j3 check``, after the packages are
+installed.
