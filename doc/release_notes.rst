@@ -7,8 +7,9 @@ Release 1.0
 Release 1.0 is the tag ``v1.0``. Its figures come from run r25, a ``make
 -j3 signoff SIGNOFF_FLAGS=--record`` followed by ``make views`` and ``make
 views-check``, from a clean clone of commit 1f5fbd5 with an empty
-``build/``. The commits between 1f5fbd5 and the tag change records and
-documents only.
+``build/``. The commits between 1f5fbd5 and the tag change records,
+documents and the wording of the rows of ``signoff/pending``, and no input
+of the flow, the checks or the sign-off configuration.
 
 What 1.0 contains
 ~~~~~~~~~~~~~~~~~

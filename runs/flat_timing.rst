@@ -341,10 +341,16 @@ the top's own registers (mean 345.95 ps at FF), so the input delay starts
 earlier and hold at the input registers reads worse. The top's sign-off,
 where the partitions are timing views, counts from a register of the top,
 and so does the shift session at FF (``u_smoother_y.u_divide3...``), which
-gives +7.02 ps on the same paths, as the top's sign-off does. The miss
-stands as listed in ``signoff/pending`` (``flat_timing``): it was not
-changed by moving the reference, since the helper that picks it belongs to
-the sign-off command.
+gives +7.02 ps on the same paths, as the top's sign-off does. The
+constraints' helper (the sign-off command's, which the top's SDC sources)
+leaves out the registers of hardened blocks when it runs in a layout session
+with a database, as at the top's sign-off, where the partitions are macros;
+in the flat OpenSTA session the partitions' registers are leaf cells like
+the top's, so it counts them. The flat session keeps the top's SDC as it
+stands, and the miss stays listed in ``signoff/pending`` (``flat_timing``).
+Counting the mean over the top's own registers in the flat session would
+align its reference with the top's sign-off; that change to the script was
+not made or run for this release.
 
 Across the partition boundary the worst hold is +24.59 ps at FF and the
 worst setup +57.80 ps at SS. Inside a partition the worst hold is +10.04 ps
