@@ -341,12 +341,12 @@ the top's own registers (mean 345.95 ps at FF), so the input delay starts
 earlier and hold at the input registers reads worse. The top's sign-off,
 where the partitions are timing views, counts from a register of the top,
 and so does the shift session at FF (``u_smoother_y.u_divide3...``), which
-gives +7.02 ps on the same paths, as the top's sign-off does. The
+gives +7.02 ps on the same paths, as the top's sign-off does. At the
+top's sign-off the partitions are macros with Liberty views, and the
 constraints' helper (the sign-off command's, which the top's SDC sources)
-leaves out the registers of hardened blocks when it runs in a layout session
-with a database, as at the top's sign-off, where the partitions are macros;
-in the flat OpenSTA session the partitions' registers are leaf cells like
-the top's, so it counts them. The flat session keeps the top's SDC as it
+leaves the hardened blocks' clock pins out of the mean; in the flat OpenSTA
+session the partitions are netlists, their registers are leaf cells like the
+top's, and the helper counts them. The flat session keeps the top's SDC as it
 stands, and the miss stays listed in ``signoff/pending`` (``flat_timing``).
 Counting the mean over the top's own registers in the flat session would
 align its reference with the top's sign-off; that change to the script was
