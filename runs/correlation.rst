@@ -723,7 +723,23 @@ M5; the slack bound misses at both levels, on the same endpoints as r15 (the
 partition's neighbor outputs; the top's ``result_x_q_q[75]``, four
 ``part_soft_gain_q`` registers, partition pins of the broadcast, and five
 remainder registers of the Y smoother's divider, where the global route is
-optimistic by 23 to 26 ps). The stage margins (``make signoff-margins``
+optimistic by 23 to 26 ps). 
+The top's worst endpoint, traced on r25 after the run (the flow's timer on
+the global-route database with the fitted values, and on the final database
+with sign-off's extraction): the path runs from the partition pin
+``u_part_x3/res_q[15]`` through two INVx1 repair inverters placed 43 um
+apart in the middle channel (``rebuffer46774`` at x = 201.5 um,
+``rebuffer46775`` at 244.9 um) to ``result_x_q_q[75]``. Between the two
+inverters the global route lays the net on M6 (43.1 um) and M7 (69.8 um),
+113 um in all, while the router takes the direct way on M2 (32.9 um) and M4
+(10.5 um). The estimate then gives that net 17.9 fF against 8.1 fF
+extracted, the INVx1 drives it with a slew of 233 ps against 131 ps, and the
+two inverters take 347 ps against 225 ps: 150 ps of the difference lie on
+that one net and its slew. The global route's detour over the upper layers
+is the cause, not the per-layer values; the slack stays +176.6 ps at
+sign-off. The other top endpoints beyond the bound were not traced.
+
+The stage margins (``make signoff-margins``
 against r25's two whole sign-off runs) pass at both levels: no endpoint that
 meets its stage margin fails sign-off, and no endpoint fails sign-off at all.
 The worst losses that the margins must cover on r25's top, at the final
