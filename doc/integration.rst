@@ -219,7 +219,10 @@ budgets").
 Every minimum delay is 0. Hold at an input is therefore met inside the macro as
 long as the chip changes the input no earlier than the clock edge at the
 macro's registers. Hold at an output is met as long as the chip's capturing
-register needs no hold time after that edge.
+register needs no hold time after that edge. The symbol inputs keep 20 ps of
+hold past their budget, so that they also hold when the edge is taken as
+the mean arrival over every register, the partitions' included, which lies
+up to 17.4 ps earlier at FF (flat timing record).
 
 The registers at the data ports lie next to their pins, since the flow moves
 any that lie more than 20 um away. At each corner these must be clocked within
@@ -505,13 +508,13 @@ Sign-off status
 ---------------
 
 The partition is signed off and the top is not. The figures below come from
-the release run r25: ``make signoff`` from a clean checkout of commit
-1f5fbd5, with a whole run of the sign-off command at each level, the
+the release run r27: ``make signoff`` from a clean checkout of commit
+38ab255, with a whole run of the sign-off command at each level, the
 project's own checks, and the hand-off views with their read-back. The
 partition's run ended SIGNOFF PASS. The top's ended SIGNOFF OPEN, with every
 check passing but the outline goal of the RTL freeze.
 
-.. list-table:: Figures of run r25
+.. list-table:: Figures of run r27
    :header-rows: 1
 
    * - Figure
@@ -540,7 +543,7 @@ check passing but the outline goal of the RTL freeze.
      -
    * - port registers from the mean arrival, ``clk_core``, SS, TT, FF
      -
-     - 6.2, 6.8, 8.5 ps
+     - 6.2, 6.9, 8.5 ps
      - 34.5 ps
    * - port registers from the mean arrival, ``clk_fabric``, SS, TT, FF
      -
@@ -548,7 +551,7 @@ check passing but the outline goal of the RTL freeze.
      - 125 ps
    * - power at TT on the workload (estimate)
      - 49.1 mW, of which the SRAM 9.46 mW
-     - 476.7 mW, of which the eight partitions 392.7 mW
+     - 476.8 mW, of which the eight partitions 392.7 mW
      -
    * - current of each rail, power over 0.70 V (estimate)
      - 70.1 mA
@@ -585,8 +588,7 @@ check passing but the outline goal of the RTL freeze.
    * - flat timing of the top with its partitions, worst setup at SS and hold
        at FF (paths through the SRAM are estimates)
      -
-     - +16.67 ps; -3.39 ps in ``func`` on top input registers (see below),
-       +7.02 ps in ``shift``
+     - +16.67 ps; +7.02 ps in both modes
      - 0
    * - hand-off views read back: LEF, GDS; port arcs within 2 ps of flat
        timing
@@ -609,14 +611,6 @@ are below.
      - die 188,486 um2 against the goal of 188,155 um2
      - Keeps the top open. The weight bits of the neighbor exchange add a row
        to the middle channel.
-   * - ``flat_timing``
-     - hold -3.39 ps at FF in ``func`` on 21 top input registers, where the
-       flat session's port budgets count from a partition's register, 41 ps
-       earlier than the top's own mean arrival; +7.02 ps where they count
-       from a top register, as in the top's sign-off
-     - The input budgets count from the mean arrival at the top's own
-       registers, as in the Port budgets section; the chip's timing of the
-       macro by its views does not depend on the flat session.
    * - ``views_read_back``
      - the Liberty view's hold check on 13 ``ahb_hwdata`` inputs at SS and 14
        at FF is up to 19.4 ps above flat timing
@@ -624,12 +618,13 @@ are below.
        those inputs than the layout needs. Every other arc is within 1.1 ps.
    * - ``rc_correlation``
      - the partition's M4 and M5 read 6.3% and 7.1% low, and 9 partition and
-       18 top endpoints lie beyond 20 ps
+       191 top endpoints lie beyond 20 ps (174 of them input registers whose
+       hold buffers the ECO added after global routing)
      - A target of the flow. Sign-off extracts its own parasitics, so its
        figures do not rest on the fit.
    * - ``stage_margins``
      - on r19 the tree stage lost 35.5 ps of setup on register data against
-       a margin of 5 ps; on r25 no endpoint that meets its margin fails
+       a margin of 5 ps; on r27 no endpoint that meets its margin fails
      - A target of the flow.
    * - ``model_tracking``
      - in the sparse-pilot fast-drift case, 0.0504 to 0.0527 rad RMS against

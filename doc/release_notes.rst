@@ -1,6 +1,78 @@
 frogbit-cpr release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the tag ``v1.1``. Its figures come from run r27, a ``make
+-j3 signoff SIGNOFF_FLAGS=--record`` followed by ``make views`` and ``make
+views-check``, from a clean clone of commit 38ab255 with an empty
+``build/``. The commits between 38ab255 and the tag change records,
+documents and ``signoff/pending`` (the row ``flat_timing`` taken out, the
+others' figures brought to r27), and no input of the flow, the checks or the
+sign-off configuration.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- The top's hold ECO repairs the symbol inputs (``in_*``) 20 ps past their
+  hold budget (``ECO_HOLD_PORT_MARGIN`` in the top's flow settings). Flat
+  timing of 1.0 missed hold by 3.39 ps at FF on 21 input registers, because
+  in the flat session the budgets count from the mean clock arrival over
+  every register, the partitions' included, which lies 17.4 ps ahead of the
+  top's own at FF. The ECO adds 426 cells on the input paths, and flat
+  timing now passes all four sessions (run record r26). The RTL, the
+  constraints, the partition and the rest of the top's layout are those of
+  1.0.
+- The row ``flat_timing`` has left ``signoff/pending``.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+Run r27 made a whole run of the sign-off command at each level:
+
+- ``cpr_partition``: **SIGNOFF PASS**, 28 checks passed, the lock check
+  among them, with the figures of 1.0 (setup +1.58 ps at SS, hold +6.72 ps
+  at FF, static drop 0.29% against its 1%, 49.09 mW at TT on the workload,
+  an estimate).
+- ``cpr_top``: **SIGNOFF OPEN**, 28 checks passed. Setup +16.67 ps at SS,
+  hold +7.02 ps at FF, static drop 1.32% on ``VDD`` and 1.68% on ``VSS``
+  against 2%, port registers within 8.5 ps of the mean clock arrival
+  against 34.5 ps, 476.8 mW at TT (estimate). The one open check is, as in
+  1.0, the goal ``die_area_um2``: 188,486 um2 against 188,155 um2.
+
+The partition is signed off and the top is not.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is not empty, so the release bars (``signoff run
+--release``) were not run. Its rows are those of 1.0 less ``flat_timing``,
+with r27's figures:
+
+- ``cpr_top:goals:die_area_um2``: unchanged from 1.0.
+- ``rc_correlation``: the partition as in 1.0. At the top every layer is
+  within 3.1%, but 191 endpoints differ by more than 20 ps, 174 of them
+  input registers whose hold buffers the ECO added after global routing
+  (the global route reads 24.4 to 68.5 ps more slack there), and 17 of
+  1.0's 18 (correlation record, "The run r27").
+- ``stage_margins``, ``model_tracking``: unchanged from 1.0.
+- ``views_read_back``: as in 1.0, 13 fabric-clock hold arcs at SS and 14
+  at FF of the top's Liberty view are pessimistic against flat timing, by up
+  to 19.4 ps. A view written by OpenROAD instead was tried again and leaves
+  the OCV out of its checks (tools manual).
+
+The input registers have 16.9 ps of setup slack at SS on r27's extraction,
+where 1.0 had at least 51.7 ps, because of the new hold buffers. The other
+limitations of 1.0 below still hold. CI (``.ci/run``) passed on a clean
+clone of 38ab255 in 1,069 s.
+
+Rebuilding 1.1
+~~~~~~~~~~~~~~
+
+As for 1.0 below, from a clean checkout of the tag ``v1.1``. Run r27's
+``make signoff`` took 91 minutes, the top's sign-off run 40 of them.
+
 Release 1.0
 -----------
 

@@ -746,6 +746,36 @@ The worst losses that the margins must cover on r25's top, at the final
 stage for hold, were +10.86 ps on register data, +4.72 ps at an input port
 and +4.69 ps at a partition pin (``make signoff-margins``).
 
+The run r27
+-----------
+
+Run r27 (``make signoff`` from a clean clone of commit 38ab255) differs from
+r25 in the top's hold ECO alone, which now takes the symbol inputs 20 ps
+past their hold budget (run record r26). The partition is r25's layout and
+gives r25's figures. ``make correlation-top`` on r27:
+
+=====  ==========================================  ===============================
+level  capacitance, global route against OpenRCX   1,000 worst setup endpoints
+=====  ==========================================  ===============================
+part.  M2 -3.29%, M3 -2.89%, M4 -6.28%, M5 -7.08%  9 beyond 20 ps, -38.0 to +21.1
+                                                   ps
+top    M2 -2.94%, M3 +1.54%, M4 +3.10%, M5 +0.41%  191 beyond 20 ps, -149.6 to
+       M6 +1.19%, M7 -0.98%                        +68.5 ps
+=====  ==========================================  ===============================
+
+The top's capacitance bound still holds. Of the 191 endpoints beyond the
+slack bound, 174 are the input registers behind ``in_*``, where the global
+route reads 24.4 to 68.5 ps more slack than the extraction. Their paths took
+the hold buffers of the ECO after global routing (426 cells, which the
+comparison leaves out as nets of the routed layout only), and the buffers
+brought them from at least 51.7 ps of slack at sign-off on r25 into the
+1,000 worst endpoints (16.9 to 47.5 ps on the extraction). That difference is the ECO's netlist, not
+the estimate of the wires. The other 17 endpoints are r25's 18 less
+``u_smoother_y.u_divide2.remainder_q[7][14]``, now within the bound, with
+``result_x_q_q[75]`` still the worst at -149.6 ps. The count comes from
+the comparison's own selection (the 1,000 worst by either figure, 1,178
+endpoints), split by the endpoint's name.
+
 Open
 ----
 
@@ -763,6 +793,12 @@ Open
   still the platform's, under which its split moved between r13 and r20,
   and its values come from one run. The next attempt would take the
   adjustment of the trial above, fit on two runs with it and judge a third.
+- The hold ECO's buffers on the symbol inputs (r26) come after global
+  routing, so the slack bound at the top now counts the ECO's netlist as
+  well. Repairing those paths at the global route stage instead would put
+  the buffers into the database that the estimate times; it was not tried
+  (a first try that tightened the budget at every stage moved the whole
+  layout, run record r26).
 - The values and margins were fitted and judged on the RTL of the runs named
   here. A run of a later RTL shows whether they carry.
 

@@ -358,6 +358,35 @@ at FF and +28.48 ps at SS, against +6.72 ps at FF in the partition's own
 sign-off run, so flat timing finds hold inside a partition no worse than the
 partition alone, and no margin is kept in the partition for it.
 
+Hold margin at the symbol inputs (r26)
+--------------------------------------
+
+The miss of r25 was fixed in the layout, not in the script: the top's hold
+ECO now repairs the symbol inputs 20 ps past their budget, the 17.4 ps by
+which the flat session's reference lay ahead of the top's at FF, rounded up
+(run record r26). The script and the top's constraints are unchanged. On
+the layouts of r26 the four sessions pass:
+
+======  ======  ==========  ==========  ========  ============  =========
+mode    corner  setup WNS   hold WNS    failing   time, memory  result
+======  ======  ==========  ==========  ========  ============  =========
+func    SS      +16.67      +21.12      0         454 s, 7.3 GB pass
+func    FF      +194.30     +7.02       0         461 s, 7.3 GB pass
+shift   SS      +393.71     +21.12      0         381 s, 7.2 GB pass
+shift   FF      +552.64     +7.02       0         384 s, 7.2 GB pass
+======  ======  ==========  ==========  ========  ============  =========
+
+(ps; two sessions at a time of 4 threads; the reference register of
+``clk_core`` in func at FF is again a partition's,
+``u_part_x1/lane[0]...y_q[0][2]``.) The worst hold in func at FF is now the
+top's smoother path that bounds the top's own sign-off (+7.02 ps), inside a
+partition +10.04 ps, and across the boundary +24.59 ps.
+
+``make flat-timing`` within ``make signoff`` of the release run r27 (commit
+38ab255, clean clone, one session at a time of 4 threads) read the same
+layouts again and gave the same figures in all four sessions, each a pass
+(451, 498, 450 and 445 s, 7.3 GB at most).
+
 Earlier runs
 ------------
 

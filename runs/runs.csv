@@ -27,6 +27,10 @@ r21,cpr_partition,"as r19 with nets over 25 um on M4 and M5 at global route (fif
 r22,cpr_partition,"as r21, global placement seed 7 on make's command line",final (routed after the hold ECO),3.05,0,3.99 (FF),"2,529 gcell edges over the adjusted capacity, all with free tracks",0,9164,51657,correlation.rst
 r23,cpr_partition,"as r21 with values fitted on r21 and r22 (fifth correlation attempt, not adopted)",final (routed after the hold ECO),2.75,0,3.51 (FF),"2,719 gcell edges over the adjusted capacity, all with free tracks",0,9286,53827,correlation.rst
 r24,cpr_partition,"7f853c6, make signoff from a clean clone (the flow of r15); whole sign-off SIGNOFF PASS",final (routed after the hold ECO),3.05,0,5.14 (FF),"151 gcell edges over the adjusted capacity by 165 tracks, none short",0,9174,52878 (standard cells with taps),r24_release_candidate.rst
-r24,cpr_top,"7f853c6, then a54d3e3 for the ECO stages (electrical ECO added after the first whole sign-off failed one slew at 326 ps against 320 ps); second whole sign-off SIGNOFF OPEN on the outline goal alone",final (routed after the port register, electrical and hold ECOs),16.49,0,7.01 (FF),"550 gcell edges over the adjusted capacity by 568 tracks, none short",0,128790 (partitions included),101925 (standard cells with taps),r24_release_candidate.rst
+r24,cpr_top,"7f853c6, then a54d3e3 for the ECO stages (electrical ECO added after the first whole sign-off failed one slew at 326 ps against 320 ps); second whole sign-off SIGNOFF OPEN on the outline goal alone","final (routed after the port register, electrical and hold ECOs)",16.49,0,7.01 (FF),"550 gcell edges over the adjusted capacity by 568 tracks, none short",0,128790 (partitions included),101925 (standard cells with taps),r24_release_candidate.rst
 r25,cpr_partition,"1f5fbd5, release run: make signoff and the views from a clean clone; whole sign-off SIGNOFF PASS",final (routed after the hold ECO),3.05,0,5.14 (FF),"151 gcell edges over the adjusted capacity by 165 tracks, none short",0,9174,52878 (standard cells with taps),r25_release.rst
-r25,cpr_top,"1f5fbd5, release run; whole sign-off SIGNOFF OPEN on the outline goal alone",final (routed after the port register, electrical and hold ECOs),16.49,0,7.01 (FF),"550 gcell edges over the adjusted capacity by 568 tracks, none short",0,128790 (partitions included),101925 (standard cells with taps),r25_release.rst
+r25,cpr_top,"1f5fbd5, release run; whole sign-off SIGNOFF OPEN on the outline goal alone","final (routed after the port register, electrical and hold ECOs)",16.49,0,7.01 (FF),"550 gcell edges over the adjusted capacity by 568 tracks, none short",0,128790 (partitions included),101925 (standard cells with taps),r25_release.rst
+r26 (first try),cpr_top,"28521ca with the inputs' hold budget tightened in the flow's constraints (not committed); the top rebuilt from synthesis in the tree of r25, dropped","final (routed after the port register, electrical and hold ECOs)",-2.28,-2.28,6.74 (FF),n/a (not read),0,128995 (partitions included),n/a (not read),r26_input_hold_margin.rst
+r26,cpr_top,"38ab255 in the tree of r25 (the partition of r25 reproduced); flat timing passes all four sessions","final (routed after the port register, electrical and hold ECOs)",16.49,0,7.01 (FF),"550 gcell edges over the adjusted capacity by 568 tracks, none short (the global route of r25)",0,128808 (partitions included),102179 (standard cells with taps),r26_input_hold_margin.rst
+r27,cpr_partition,"38ab255, release run of 1.1: make signoff and the views from a clean clone; whole sign-off SIGNOFF PASS (the layout of r25)",final (routed after the hold ECO),3.05,0,5.14 (FF),"151 gcell edges over the adjusted capacity by 165 tracks, none short",0,9174,52878 (standard cells with taps),r27_release.rst
+r27,cpr_top,"38ab255, release run of 1.1; whole sign-off SIGNOFF OPEN on the outline goal alone; flat timing passes","final (routed after the port register, electrical and hold ECOs)",16.49,0,7.01 (FF),"550 gcell edges over the adjusted capacity by 568 tracks, none short",0,128808 (partitions included),102179 (standard cells with taps),r27_release.rst
