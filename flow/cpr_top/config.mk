@@ -111,11 +111,12 @@ include $(FLOW_DIR)/cpr_top/margins.mk
 export CTS_HOLD_MARGIN = 5
 export GRT_HOLD_MARGIN = 5
 
-# The hold ECO takes the symbol inputs 20 ps past their budget. Timed flat,
-# the budget counts from the mean clock arrival over every register, the
-# partitions' included, which lay 17.4 ps ahead of the top's own at FF on
-# run r25 (flat timing record).
-export ECO_HOLD_PORT_MARGIN = in_* clk_core 20
+# The symbol inputs are repaired for hold 20 ps past their budget, after
+# global routing and again in the hold ECO. Timed flat, the budget counts
+# from the mean clock arrival over every register, the partitions' included,
+# which lay 17.4 ps ahead of the top's own at FF on run r25 (flat timing
+# record).
+export HOLD_PORT_MARGIN = in_* clk_core 20
 
 # final report and GDS: the partition's own GDS, from the folder of its
 # views, is merged in; the SRAM inside it is an empty cell

@@ -33,6 +33,19 @@ proc repair_setup_then_hold {setup_margin hold_margin} {
   unset_dont_use $barred
 }
 
+# Ports in HOLD_PORT_MARGIN ({ports clock ps}) take their hold that much past
+# the budget until the constraints are read again. The budget's least input
+# delay is 0, so the margin stands in its place.
+proc tighten_port_hold {stage} {
+  lassign $::env(HOLD_PORT_MARGIN) margin_ports margin_clock margin
+  set ports [get_ports $margin_ports]
+  if {[llength $ports] == 0} {
+    error "HOLD_PORT_MARGIN: no port matches $margin_ports"
+  }
+  set_input_delay {*}[at_mean_arrival $margin_clock] -min [expr {-$margin}] $ports
+  puts "$stage: [llength $ports] ports repaired for hold $margin ps past their budget"
+}
+
 # Slack, clock tree and cell figures of a stage, at every corner, into
 # REPORTS_DIR/STAGE_figures.rpt and the log.
 proc write_figures {stage} {

@@ -12,18 +12,11 @@ source $::env(FLOW_SCRIPTS)/extraction.tcl
 extract_and_read 5_0_eco_in
 write_figures eco_before
 
-# The constraints are written as read. Ports in ECO_HOLD_PORT_MARGIN
-# ({ports clock ps}) then take their hold that much past the budget, for the
-# ECO alone.
+# The constraints are written as read. Ports in HOLD_PORT_MARGIN then take
+# their hold past the budget again, for the ECO alone.
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-if {[info exists ::env(ECO_HOLD_PORT_MARGIN)]} {
-  lassign $::env(ECO_HOLD_PORT_MARGIN) margin_ports margin_clock margin
-  set margin_ports [get_ports $margin_ports]
-  if {[llength $margin_ports] == 0} {
-    error "ECO_HOLD_PORT_MARGIN: no port matches"
-  }
-  set_input_delay {*}[at_mean_arrival $margin_clock] -min [expr {-$margin}] $margin_ports
-  puts "eco: [llength $margin_ports] ports repaired for hold $margin ps past their budget"
+if {[info exists ::env(HOLD_PORT_MARGIN)]} {
+  tighten_port_hold eco
 }
 
 # cells and places before the change

@@ -8,8 +8,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Ports in HOLD_PORT_MARGIN take their hold margin here, so that the global
+# route's database, which the estimate times, holds their buffers. The
+# constraints are then read again as written.
 estimate_parasitics -global_routing
+if {[info exists ::env(HOLD_PORT_MARGIN)]} {
+  tighten_port_hold grt
+}
 repair_setup_then_hold $::env(GRT_SETUP_MARGIN) $::env(GRT_HOLD_MARGIN)
+if {[info exists ::env(HOLD_PORT_MARGIN)]} {
+  read_sdc $::env(TREE_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
