@@ -631,8 +631,11 @@ signoff-partition: final-partition views-partition
 signoff-top: signoff-partition
 	$(MAKE) signoff-top-run
 
+# At the machine's 15 cores the top's run was killed for memory once (run
+# r29: its checks held 47 GB together), so it takes fewer.
+SIGNOFF_TOP_CORES ?= 8
 signoff-top-run: power-sources
-	cd $(ROOT) && signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+	cd $(ROOT) && signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 
 signoff-margins:
 	$(MAKE) stage-margins SIGNOFF_RUN=$(BUILD)/signoff/$(PARTITION)
