@@ -508,13 +508,13 @@ Sign-off status
 ---------------
 
 The partition is signed off and the top is not. The figures below come from
-the release run r27: ``make signoff`` from a clean checkout of commit
-38ab255, with a whole run of the sign-off command at each level, the
+the release run r29: ``make signoff`` from a clean checkout of commit
+0f145bc, with a whole run of the sign-off command at each level, the
 project's own checks, and the hand-off views with their read-back. The
 partition's run ended SIGNOFF PASS. The top's ended SIGNOFF OPEN, with every
 check passing but the outline goal of the RTL freeze.
 
-.. list-table:: Figures of run r27
+.. list-table:: Figures of run r29
    :header-rows: 1
 
    * - Figure
@@ -527,7 +527,7 @@ check passing but the outline goal of the RTL freeze.
      - SIGNOFF PASS
    * - setup slack, SS
      - +1.6 ps
-     - +16.7 ps
+     - +11.6 ps
      - 0
    * - hold slack, FF
      - +6.7 ps
@@ -535,23 +535,23 @@ check passing but the outline goal of the RTL freeze.
      - 0
    * - mean arrival of ``clk_core`` at the registers, SS, TT, FF
      -
-     - 531.8, 413.3, 345.9 ps
+     - 524.7, 407.1, 340.4 ps
      -
    * - mean arrival of ``clk_fabric`` at the registers, SS, TT, FF
      -
-     - 182.7, 136.5, 111.0 ps
+     - 182.2, 136.1, 110.7 ps
      -
    * - port registers from the mean arrival, ``clk_core``, SS, TT, FF
      -
-     - 6.2, 6.9, 8.5 ps
+     - 11.6, 14.3, 16.1 ps
      - 34.5 ps
    * - port registers from the mean arrival, ``clk_fabric``, SS, TT, FF
      -
-     - 3.0, 5.7, 7.0 ps
+     - 2.9, 5.5, 6.8 ps
      - 125 ps
    * - power at TT on the workload (estimate)
      - 49.1 mW, of which the SRAM 9.46 mW
-     - 476.8 mW, of which the eight partitions 392.7 mW
+     - 476.9 mW, of which the eight partitions 392.7 mW
      -
    * - current of each rail, power over 0.70 V (estimate)
      - 70.1 mA
@@ -588,13 +588,13 @@ check passing but the outline goal of the RTL freeze.
    * - flat timing of the top with its partitions, worst setup at SS and hold
        at FF (paths through the SRAM are estimates)
      -
-     - +16.67 ps; +7.02 ps in both modes
+     - +11.65 ps; +7.02 ps in both modes
      - 0
    * - hand-off views read back: LEF, GDS; port arcs within 2 ps of flat
        timing
      -
      - LEF and GDS pass; port arcs fail on 13 (SS) and 14 (FF) fabric-clock
-       hold arcs, up to 19.4 ps pessimistic
+       hold arcs, up to 19.7 ps pessimistic
      - 2 ps
 
 The last four rows are checks of the project (scripts' manual, section
@@ -613,18 +613,17 @@ are below.
        to the middle channel.
    * - ``views_read_back``
      - the Liberty view's hold check on 13 ``ahb_hwdata`` inputs at SS and 14
-       at FF is up to 19.4 ps above flat timing
+       at FF is up to 19.7 ps above flat timing
      - The view is pessimistic there: the chip sees more hold required at
-       those inputs than the layout needs. Every other arc is within 1.1 ps.
+       those inputs than the layout needs. Every other arc is within 1.3 ps.
    * - ``rc_correlation``
      - the partition's M4 and M5 read 6.3% and 7.1% low, and 9 partition and
-       191 top endpoints lie beyond 20 ps (174 of them input registers whose
-       hold buffers the ECO added after global routing)
+       11 top endpoints lie beyond 20 ps
      - A target of the flow. Sign-off extracts its own parasitics, so its
        figures do not rest on the fit.
    * - ``stage_margins``
      - on r19 the tree stage lost 35.5 ps of setup on register data against
-       a margin of 5 ps; on r27 no endpoint that meets its margin fails
+       a margin of 5 ps; on r29 no endpoint that meets its margin fails
      - A target of the flow.
    * - ``model_tracking``
      - in the sparse-pilot fast-drift case, 0.0504 to 0.0527 rad RMS against

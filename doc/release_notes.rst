@@ -1,6 +1,76 @@
 frogbit-cpr release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the tag ``v1.2``. Its figures come from run r29, a ``make
+-j3 signoff SIGNOFF_FLAGS=--record`` followed by ``make views`` and ``make
+views-check``, from a clean clone of commit 0f145bc with an empty
+``build/``. The top's sign-off run of that ``make signoff`` was killed for
+memory and was made again from the same tree with the Makefile of commit
+dfbb436, which runs it at 8 cores. The commits between dfbb436 and the tag
+change records, documents and ``signoff/pending``, and no input of the
+flow, the checks or the sign-off configuration.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- The top's repair after global routing takes the symbol inputs (``in_*``)
+  20 ps past their hold budget, as the hold ECO does (``HOLD_PORT_MARGIN``
+  in the top's flow settings, which replaces ``ECO_HOLD_PORT_MARGIN``). The
+  hold buffers on those paths are now in the global route's database, so
+  its estimate times them: the top's RC correlation counts 11 endpoints
+  beyond 20 ps instead of 191, and the hold ECO adds 69 cells instead of
+  426 (run record r28). The repair and the routing done again after it
+  moved other wires too, and the top's worst setup slack at SS is +11.65 ps
+  instead of +16.67 ps.
+- ``make signoff`` runs the top's sign-off at 8 cores
+  (``SIGNOFF_TOP_CORES``), since the run at 15 cores was killed for memory
+  once. It then takes about 65 minutes instead of 40.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+Run r29 made a whole run of the sign-off command at each level:
+
+- ``cpr_partition``: **SIGNOFF PASS**, 28 checks passed, the lock check
+  among them, with the figures of 1.0 and 1.1 (the same layout).
+- ``cpr_top``: **SIGNOFF OPEN**, 28 checks passed. Setup +11.65 ps at SS,
+  hold +7.02 ps at FF, static drop 1.32% on ``VDD`` and 1.68% on ``VSS``
+  against 2%, port registers within 16.1 ps of the mean clock arrival
+  against 34.5 ps, 476.9 mW at TT (estimate). The one open check is, as in
+  1.0 and 1.1, the goal ``die_area_um2``: 188,486 um2 against 188,155 um2.
+
+The partition is signed off and the top is not.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is not empty, so the release bars (``signoff run
+--release``) were not run. Its rows are those of 1.1, with r29's figures:
+
+- ``cpr_top:goals:die_area_um2``, ``stage_margins``, ``model_tracking``:
+  unchanged from 1.1.
+- ``rc_correlation``: the partition as in 1.0. At the top every layer is
+  within 3.7%, and 11 endpoints differ by more than 20 ps, up to 70.9 ps,
+  where the global route detours single nets over M6 and M7 (correlation
+  record, "The runs r28 and r29").
+- ``views_read_back``: as in 1.1, 13 fabric-clock hold arcs at SS and 14
+  at FF of the top's Liberty view are pessimistic against flat timing, now by
+  up to 19.7 ps.
+
+The input registers have 12.7 ps of setup slack at SS on r29's extraction,
+next to the top's worst endpoint. The other limitations of 1.0 below still
+hold. CI (``.ci/run``) passed on a clean clone of dfbb436 in 1,052 s.
+
+Rebuilding 1.2
+~~~~~~~~~~~~~~
+
+As for 1.0 below, from a clean checkout of the tag ``v1.2``. Run r29's
+``make signoff`` took 56 minutes up to the top's sign-off run, which took
+65.5 minutes at 8 cores.
+
 Release 1.1
 -----------
 

@@ -387,6 +387,31 @@ partition +10.04 ps, and across the boundary +24.59 ps.
 layouts again and gave the same figures in all four sessions, each a pass
 (451, 498, 450 and 445 s, 7.3 GB at most).
 
+Hold margin after global routing (r28, r29)
+-------------------------------------------
+
+The top's repair after global routing now takes the symbol inputs 20 ps
+past their budget as well (run record r28), which changed the top's layout
+from that stage on. ``make flat-timing`` on the layouts of r28, one session
+at a time of 4 threads:
+
+======  ======  ==========  ==========  ========  ============  =========
+mode    corner  setup WNS   hold WNS    failing   time, memory  result
+======  ======  ==========  ==========  ========  ============  =========
+func    SS      +11.65      +20.71      0         519 s, 7.3 GB pass
+func    FF      +189.02     +7.02       0         646 s, 7.3 GB pass
+shift   SS      +396.88     +20.71      0         424 s, 7.2 GB pass
+shift   FF      +554.05     +7.02       0         446 s, 7.2 GB pass
+======  ======  ==========  ==========  ========  ============  =========
+
+(ps.) The worst setup at SS is the top's own smoother path that bounds its
+sign-off (+11.65 ps). Across the partition boundary the worst hold is
++23.80 ps at FF and the worst setup +56.72 ps at SS; inside a partition the
+figures are those of r26 (hold +10.04 ps at FF). The release run r29
+(commit 0f145bc, clean clone) built the same layouts byte for byte and gave
+the same figures in all four sessions, each a pass (463, 479, 407 and
+424 s).
+
 Earlier runs
 ------------
 

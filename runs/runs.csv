@@ -34,3 +34,6 @@ r26 (first try),cpr_top,"28521ca with the inputs' hold budget tightened in the f
 r26,cpr_top,"38ab255 in the tree of r25 (the partition of r25 reproduced); flat timing passes all four sessions","final (routed after the port register, electrical and hold ECOs)",16.49,0,7.01 (FF),"550 gcell edges over the adjusted capacity by 568 tracks, none short (the global route of r25)",0,128808 (partitions included),102179 (standard cells with taps),r26_input_hold_margin.rst
 r27,cpr_partition,"38ab255, release run of 1.1: make signoff and the views from a clean clone; whole sign-off SIGNOFF PASS (the layout of r25)",final (routed after the hold ECO),3.05,0,5.14 (FF),"151 gcell edges over the adjusted capacity by 165 tracks, none short",0,9174,52878 (standard cells with taps),r27_release.rst
 r27,cpr_top,"38ab255, release run of 1.1; whole sign-off SIGNOFF OPEN on the outline goal alone; flat timing passes","final (routed after the port register, electrical and hold ECOs)",16.49,0,7.01 (FF),"550 gcell edges over the adjusted capacity by 568 tracks, none short",0,128808 (partitions included),102179 (standard cells with taps),r27_release.rst
+r28,cpr_top,"0f145bc's scripts in the tree of r27 (the partition rebuilt from the tree stage, byte for byte r27's); the symbol inputs' hold margin already after global routing; the top's correlation 11 endpoints beyond 20 ps instead of 191; flat timing passes","final (routed after the port register, electrical and hold ECOs)",11.51,0,7.01 (FF),"561 gcell edges over the adjusted capacity by 578 tracks, none short",0,128811 (partitions included),102212 (standard cells with taps),r28_input_hold_at_global_route.rst
+r29,cpr_partition,"0f145bc, release run of 1.2: make signoff and the views from a clean clone; whole sign-off SIGNOFF PASS (the layout of r25)",final (routed after the hold ECO),3.05,0,5.14 (FF),"151 gcell edges over the adjusted capacity by 165 tracks, none short",0,9174,52878 (standard cells with taps),r29_release.rst
+r29,cpr_top,"0f145bc, release run of 1.2 (the layout of r28; the top's sign-off run made again at 8 cores with the Makefile of dfbb436 after the first was killed for memory); whole sign-off SIGNOFF OPEN on the outline goal alone; flat timing passes","final (routed after the port register, electrical and hold ECOs)",11.51,0,7.01 (FF),"561 gcell edges over the adjusted capacity by 578 tracks, none short",0,128811 (partitions included),102212 (standard cells with taps),r29_release.rst
