@@ -20,7 +20,10 @@ in ``flow/scripts/back_end.tcl`` sets the least input delay of those ports
 the stage's setup and hold repair and reads the constraints again after
 it, so that the stage's figures, its constraints file and every later stage
 see the budget as written. The hold ECO calls it after writing the
-constraints, as before. The partition sets nothing.
+constraints, as before. The partition sets nothing. A first start of the
+trial set the margin in the environment for both levels, and the
+partition's global route stage stopped as it should: ``HOLD_PORT_MARGIN:
+no port matches in_*``.
 
 The tree stage keeps the budget as written. The first try of r26, which
 tightened it at every stage, put about a thousand more hold buffers in at

@@ -22,8 +22,8 @@ status 2.
 The top's sign-off run then ran alone on the machine (15 cores, 47 GB) and
 was killed for memory after 347 s, while the equivalence, routing and
 timing checks ran together: the kernel's log lists the sign-off command's
-own process at 13.3 GB, two synthesis processes at 12.4 and 8.8 GB and a
-timing session at 8.5 GB. r25 and r27 had passed the same run at the same
+own process at 13.3 GB, two Yosys processes of its equivalence check at
+12.4 and 8.8 GB and an OpenROAD session at 8.5 GB. r25 and r27 had passed the same run at the same
 cores. The Makefile now gives the top's run 8 cores (``SIGNOFF_TOP_CORES``,
 commit dfbb436, which changes nothing else), and the run was made again
 from the same tree with that commit's Makefile, after a 16 GB swap file had
@@ -154,6 +154,9 @@ empty ``HOME`` and nothing else on the machine. It ended::
 
     check: every step passed
     CI time: 1052 s
+
+It passed again on a clean clone of b887af0, the commit of this record's
+first version, in 1,010 s.
 
 The layout picture of the README (``make picture-top``) was drawn from this
 run's routed top.
