@@ -29,6 +29,10 @@ FLOW_TOOL = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 # laypnr's own settings that the top's layout hooks source
 TOP_FLOW_TOOL = TOOL_SETTINGS_TCL=$(TOOLS_DIR)/layout_top.tcl
 
+# and those of the session that writes the top's hand-off timing views
+VIEW_TOOL_SETTINGS = $(TOOLS_DIR)/timing_view.tcl
+VIEW_TOOL = VIEW_TOOL_SETTINGS_TCL=$(VIEW_TOOL_SETTINGS)
+
 # $(call write_def,database,def)
 define write_def
 ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit $(FLOW_HOME)/scripts/write_def.tcl \
