@@ -53,7 +53,9 @@ $(P_HANDOFF)/$(PARTITION)_%.sdc: $(P_ECO_RESULTS)/6_final.odb $(PARTITION_SDC) $
 
 # top: the abstract with the keep-out open below the mesh, one timing view a
 # corner on the partition's routed view of the same corner, from the
-# constraints without a driving cell, and the layout's own files
+# constraints without a driving cell, and the layout's own files. The timing
+# views take the layout tool's settings in VIEW_TOOL, so that they are timed as
+# the chip's sign-off times them.
 T_VIEW_PARTITION_slow = $$(WC_NLDM_LIB_FILES) $(ROUTED_VIEWS)/$(PARTITION)_slow.lib
 T_VIEW_PARTITION_typical = $$(TC_NLDM_LIB_FILES) $(ROUTED_VIEWS)/$(PARTITION)_typical.lib
 T_VIEW_PARTITION_fast = $$(BC_NLDM_LIB_FILES) $(ROUTED_VIEWS)/$(PARTITION)_fast.lib
@@ -83,10 +85,10 @@ $(T_VIEWS)/$(TOP).sdc: $(TOP_SDC)
 	mv $@.new $@
 
 $(T_HANDOFF)/$(TOP)_%.lib: $(T_ECO_RESULTS)/6_final.odb $(ROUTED_VIEWS)/$(PARTITION)_%.lib $(T_VIEWS)/$(TOP).sdc \
-  $(ROOT)/flow/scripts/routed_views.tcl
+  $(ROOT)/flow/scripts/routed_views.tcl $(VIEW_TOOL_SETTINGS)
 	$(call handoff_session,$(TOP_FLOW),routed_views.tcl,$(T_VIEWS)/view_$*.log,\
 	  VIEW_ODB=$(T_ECO_RESULTS)/6_final.odb VIEW_SPEF=$(T_ECO_RESULTS)/6_final.spef VIEW_SDC=$(T_VIEWS)/$(TOP).sdc \
-	  VIEW_CORNER=$* VIEW_LIB_FILES='$(T_VIEW_PARTITION_$*)' VIEW_LIB=$@.new)
+	  VIEW_CORNER=$* VIEW_LIB_FILES='$(T_VIEW_PARTITION_$*)' VIEW_LIB=$@.new $(VIEW_TOOL))
 	@grep -Eq 'cell *\( *"?$(TOP)"? *\)' $@.new || { echo "$@.new: no cell $(TOP)"; exit 1; }
 	mv $@.new $@
 

@@ -20,6 +20,9 @@ if {[info exists ::env(VIEW_LEF)]} {
 # The constraints carry no driving cell, which the model would add into every
 # arc from the clock port.
 if {[info exists ::env(VIEW_LIB)]} {
+  if {[info exists ::env(VIEW_TOOL_SETTINGS_TCL)]} {
+    source $::env(VIEW_TOOL_SETTINGS_TCL)
+  }
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
