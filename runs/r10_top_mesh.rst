@@ -56,7 +56,7 @@ record. Its slack reports give, over both modes::
     setup at FF  +187.6 ps        hold at SS  +19.1 ps
 
 The checks that the layout change could move were then run alone
-(``--only routing,lvs,ir``):
+(``--only routing,lvs,ir``)::
 
     PASS  lvs          7 of 7 items passed
     PASS  routing      6 of 6 items passed

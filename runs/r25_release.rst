@@ -22,16 +22,16 @@ r24's.
 Flow
 ----
 
-======================  ===================  =======================
-figure (flow's final)   partition            top
-======================  ===================  =======================
-setup WNS, SS           +3.05 ps             +16.49 ps
-hold WNS, FF            +5.14 ps             +7.01 ps
-router violations       0                    0
-design area             9,174 um2            128,790 um2 (partitions
-                                             included)
-electrical ECO          (none at this level) 1 cell resized
-======================  ===================  =======================
+======================  ====================  =======================
+figure (flow's final)   partition             top
+======================  ====================  =======================
+setup WNS, SS           +3.05 ps              +16.49 ps
+hold WNS, FF            +5.14 ps              +7.01 ps
+router violations       0                     0
+design area             9,174 um2             128,790 um2 (partitions
+                                              included)
+electrical ECO          (none at this level)  1 cell resized
+======================  ====================  =======================
 
 Sign-off
 --------
@@ -67,8 +67,8 @@ power at TT on the workload (estimate)     49.09 mW                      476.71 
                                                                          392.72 mW)
 mean ``clk_core`` arrival, SS, TT, FF                                    531.8, 413.3, 345.9 ps
 mean ``clk_fabric`` arrival, SS, TT, FF                                  182.7, 136.5, 111.0 ps
-port registers from the mean, ``clk_core``                               6.2, 6.8, 8.5 ps (limit 34.5)
-port registers from the mean, ``clk_fabric``                             3.0, 5.7, 7.0 ps (limit 125)
+port registers from mean, ``clk_core``                                   6.2, 6.8, 8.5 ps (limit 34.5)
+port registers from mean, ``clk_fabric``                                 3.0, 5.7, 7.0 ps (limit 125)
 clock slew at TT, worst                                                  26.3 ps (limit 60)
 cells, buffers and ties aside (size)       47,021                        83,756 (the partitions aside)
 placed cells, utilization                  50,977, 66.8%                 94,630, 69.1%

@@ -26,18 +26,18 @@ top is r26's layout.
 Flow
 ----
 
-======================  ===================  =======================
-figure (flow's final)   partition            top
-======================  ===================  =======================
-setup WNS, SS           +3.05 ps             +16.49 ps
-hold WNS, FF            +5.14 ps             +7.01 ps
-router violations       0                    0
-design area             9,174 um2            128,808 um2 (partitions
-                                             included)
-hold ECO                147 cells added      426 cells added, 322
-                                             ports with the margin
-electrical ECO          (none at this level) 1 cell resized
-======================  ===================  =======================
+======================  ====================  =======================
+figure (flow's final)   partition             top
+======================  ====================  =======================
+setup WNS, SS           +3.05 ps              +16.49 ps
+hold WNS, FF            +5.14 ps              +7.01 ps
+router violations       0                     0
+design area             9,174 um2             128,808 um2 (partitions
+                                              included)
+hold ECO                147 cells added       426 cells added, 322
+                                              ports with the margin
+electrical ECO          (none at this level)  1 cell resized
+======================  ====================  =======================
 
 Sign-off
 --------
@@ -72,8 +72,8 @@ static drop VDD, VSS (TT, workload)        0.288% (2.02 mV), 0.272%      1.324% 
 power at TT on the workload (estimate)     49.09 mW                      476.84 mW (476.71)
 mean ``clk_core`` arrival, SS, TT, FF                                    531.8, 413.2, 345.9 ps
 mean ``clk_fabric`` arrival, SS, TT, FF                                  182.7, 136.5, 111.0 ps
-port registers from the mean, ``clk_core``                               6.2, 6.9, 8.5 ps (limit 34.5)
-port registers from the mean, ``clk_fabric``                             3.0, 5.7, 7.0 ps (limit 125)
+port registers from mean, ``clk_core``                                   6.2, 6.9, 8.5 ps (limit 34.5)
+port registers from mean, ``clk_fabric``                                 3.0, 5.7, 7.0 ps (limit 125)
 placed cells, utilization                  50,977, 66.8%                 94,884, 69.1% (94,630)
 signal nets, all routed                    as r25                        103,185 (102,931)
 mutants killed, all and control            96.7% and 80%                 96.7% and 95%

@@ -37,18 +37,18 @@ layout: every flow and sign-off figure equals r25's.
 Flow
 ----
 
-======================  ===================  =======================
-figure (flow's final)   partition            top
-======================  ===================  =======================
-setup WNS, SS           +3.05 ps             +11.51 ps
-hold WNS, FF            +5.14 ps             +7.01 ps
-router violations       0                    0
-design area             9,174 um2            128,811 um2 (partitions
-                                             included)
-hold ECO                147 cells added      69 cells added, 322
-                                             ports with the margin
-electrical ECO          (none at this level) none
-======================  ===================  =======================
+======================  ====================  =======================
+figure (flow's final)   partition             top
+======================  ====================  =======================
+setup WNS, SS           +3.05 ps              +11.51 ps
+hold WNS, FF            +5.14 ps              +7.01 ps
+router violations       0                     0
+design area             9,174 um2             128,811 um2 (partitions
+                                              included)
+hold ECO                147 cells added       69 cells added, 322
+                                              ports with the margin
+electrical ECO          (none at this level)  none
+======================  ====================  =======================
 
 Sign-off
 --------
@@ -85,9 +85,9 @@ mean ``clk_core`` arrival, SS, TT, FF                                    524.7, 
                                                                          413.2, 345.9)
 mean ``clk_fabric`` arrival, SS, TT, FF                                  182.2, 136.1, 110.7 ps (182.7,
                                                                          136.5, 111.0)
-port registers from the mean, ``clk_core``                               11.6, 14.3, 16.1 ps (6.2, 6.9,
+port registers from mean, ``clk_core``                                   11.6, 14.3, 16.1 ps (6.2, 6.9,
                                                                          8.5), limit 34.5
-port registers from the mean, ``clk_fabric``                             2.9, 5.5, 6.8 ps (3.0, 5.7,
+port registers from mean, ``clk_fabric``                                 2.9, 5.5, 6.8 ps (3.0, 5.7,
                                                                          7.0), limit 125
 placed cells, utilization                  50,977, 66.8%                 94,917, 69.1% (94,884)
 signal nets, all routed                    as r25                        103,218 (103,185)
