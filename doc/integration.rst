@@ -486,7 +486,8 @@ routed databases, and ``make views-check`` reads the top's back.
        setup and hold checks but not in their delays, so the reader applies
        its own derate to them. The view is written in the functional mode
        with ``scan_en`` free, so it carries the scan arcs, and the chip sets
-       its own case analysis.
+       its own case analysis. The top's views time two inputs of one cell on
+       one net one at a time, as OpenSTA does.
    * - netlist
      - The routed netlist.
    * - SPEF
@@ -508,13 +509,13 @@ Sign-off status
 ---------------
 
 The partition is signed off and the top is not. The figures below come from
-the release run r29: ``make signoff`` from a clean checkout of commit
-0f145bc, with a whole run of the sign-off command at each level, the
+the release run r31: ``make signoff`` from a clean checkout of commit
+9a80329, with a whole run of the sign-off command at each level, the
 project's own checks, and the hand-off views with their read-back. The
 partition's run ended SIGNOFF PASS. The top's ended SIGNOFF OPEN, with every
 check passing but the outline goal of the RTL freeze.
 
-.. list-table:: Figures of run r29
+.. list-table:: Figures of run r31
    :header-rows: 1
 
    * - Figure
@@ -593,8 +594,7 @@ check passing but the outline goal of the RTL freeze.
    * - hand-off views read back: LEF, GDS; port arcs within 2 ps of flat
        timing
      -
-     - LEF and GDS pass; port arcs fail on 13 (SS) and 14 (FF) fabric-clock
-       hold arcs, up to 19.7 ps pessimistic
+     - pass; every port arc within 1.3 ps at SS and FF
      - 2 ps
 
 The last four rows are checks of the project (scripts' manual, section
@@ -611,11 +611,6 @@ are below.
      - die 188,486 um2 against the goal of 188,155 um2
      - Keeps the top open. The weight bits of the neighbor exchange add a row
        to the middle channel.
-   * - ``views_read_back``
-     - the Liberty view's hold check on 13 ``ahb_hwdata`` inputs at SS and 14
-       at FF is up to 19.7 ps above flat timing
-     - The view is pessimistic there: the chip sees more hold required at
-       those inputs than the layout needs. Every other arc is within 1.3 ps.
    * - ``rc_correlation``
      - the partition's M4 and M5 read 6.3% and 7.1% low, and 9 partition and
        11 top endpoints lie beyond 20 ps
@@ -623,7 +618,7 @@ are below.
        figures do not rest on the fit.
    * - ``stage_margins``
      - on r19 the tree stage lost 35.5 ps of setup on register data against
-       a margin of 5 ps; on r29 no endpoint that meets its margin fails
+       a margin of 5 ps; on r31 no endpoint that meets its margin fails
      - A target of the flow.
    * - ``model_tracking``
      - in the sparse-pilot fast-drift case, 0.0504 to 0.0527 rad RMS against

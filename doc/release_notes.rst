@@ -1,6 +1,65 @@
 frogbit-cpr release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the tag ``v1.3``. Its figures come from run r31, a ``make
+-j3 signoff SIGNOFF_FLAGS=--record`` followed by ``make views`` and ``make
+views-check``, from a clean clone of commit 9a80329 with an empty
+``build/``. The commits between 9a80329 and the tag change records,
+documents and ``signoff/pending``, and no input of the flow, the checks or
+the sign-off configuration.
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- The top's hand-off timing views (``cpr_top_slow.lib``,
+  ``cpr_top_typical.lib``, ``cpr_top_fast.lib``) are written with the
+  layout tool's timer set to take the inputs of a cell that share one net
+  one at a time, as the chip's sign-off timer does. The tool's default takes
+  them as switching together. With the default, 13 hold arcs of
+  ``ahb_hwdata`` at SS and 14 at FF read up to 19.7 ps pessimistic against
+  flat timing. Every port arc now lies within 1.3 ps of flat timing at SS
+  and FF (run record r30), and the views' read-back passes.
+- Nothing else changed. Both layouts are byte for byte those of 1.2. The
+  other hand-off views equal those that run r30 wrote from the same
+  layouts: the LEF, netlists, SDC and the partition's Liberty views byte for
+  byte, and the GDS and SPEF but for their time stamps (the GDS compared in
+  KLayout).
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+Run r31 made a whole run of the sign-off command at each level, with the
+figures of 1.2:
+
+- ``cpr_partition``: **SIGNOFF PASS**, 28 checks passed, the lock check
+  among them.
+- ``cpr_top``: **SIGNOFF OPEN**, 28 checks passed. Setup +11.65 ps at SS,
+  hold +7.02 ps at FF, static drop 1.32% on ``VDD`` and 1.68% on ``VSS``
+  against 2%, port registers within 16.1 ps of the mean clock arrival
+  against 34.5 ps, 476.9 mW at TT (estimate). The one open check is the
+  goal ``die_area_um2``: 188,486 um2 against 188,155 um2.
+
+The partition is signed off and the top is not.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is not empty, so the release bars (``signoff run
+--release``) were not run. Its rows are those of 1.2 less
+``views_read_back``, with the same figures: ``cpr_top:goals:die_area_um2``,
+``rc_correlation``, ``stage_margins`` and ``model_tracking``. The other
+limitations of 1.2 and 1.0 below still hold.
+
+Rebuilding 1.3
+~~~~~~~~~~~~~~
+
+As for 1.0 below, from a clean checkout of the tag ``v1.3``. Run r31's
+``make signoff`` took 41 minutes up to the top's sign-off run, which took
+58.6 minutes at 8 cores.
+
 Release 1.2
 -----------
 

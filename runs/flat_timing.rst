@@ -318,14 +318,14 @@ sign-off's extraction (OpenRCX), so the flat sessions and the sign-off runs
 read the same parasitics. The figures equal those of r24, whose layouts were
 the same.
 
-======  ======  ==========  ==========  ========  ============  =========
-mode    corner  setup WNS   hold WNS    failing   time, memory  result
-======  ======  ==========  ==========  ========  ============  =========
-func    SS      +16.67      +21.12      0         409 s, 7.3 GB pass
-func    FF      +194.01     -3.39       21 hold   410 s, 7.3 GB fail
-shift   SS      +393.71     +21.12      0         375 s, 7.2 GB pass
-shift   FF      +552.64     +7.02       0         362 s, 7.2 GB pass
-======  ======  ==========  ==========  ========  ============  =========
+======  ======  ==========  ==========  ========  =============  =========
+mode    corner  setup WNS   hold WNS    failing   time, memory   result
+======  ======  ==========  ==========  ========  =============  =========
+func    SS      +16.67      +21.12      0         409 s, 7.3 GB  pass
+func    FF      +194.01     -3.39       21 hold   410 s, 7.3 GB  fail
+shift   SS      +393.71     +21.12      0         375 s, 7.2 GB  pass
+shift   FF      +552.64     +7.02       0         362 s, 7.2 GB  pass
+======  ======  ==========  ==========  ========  =============  =========
 
 (ps; no endpoint is unconstrained and no register unclocked in any session;
 the 17 clock gates' rising arrival is the same in func and shift at each
@@ -367,14 +367,14 @@ which the flat session's reference lay ahead of the top's at FF, rounded up
 (run record r26). The script and the top's constraints are unchanged. On
 the layouts of r26 the four sessions pass:
 
-======  ======  ==========  ==========  ========  ============  =========
-mode    corner  setup WNS   hold WNS    failing   time, memory  result
-======  ======  ==========  ==========  ========  ============  =========
-func    SS      +16.67      +21.12      0         454 s, 7.3 GB pass
-func    FF      +194.30     +7.02       0         461 s, 7.3 GB pass
-shift   SS      +393.71     +21.12      0         381 s, 7.2 GB pass
-shift   FF      +552.64     +7.02       0         384 s, 7.2 GB pass
-======  ======  ==========  ==========  ========  ============  =========
+======  ======  ==========  ==========  ========  =============  =========
+mode    corner  setup WNS   hold WNS    failing   time, memory   result
+======  ======  ==========  ==========  ========  =============  =========
+func    SS      +16.67      +21.12      0         454 s, 7.3 GB  pass
+func    FF      +194.30     +7.02       0         461 s, 7.3 GB  pass
+shift   SS      +393.71     +21.12      0         381 s, 7.2 GB  pass
+shift   FF      +552.64     +7.02       0         384 s, 7.2 GB  pass
+======  ======  ==========  ==========  ========  =============  =========
 
 (ps; two sessions at a time of 4 threads; the reference register of
 ``clk_core`` in func at FF is again a partition's,
@@ -395,14 +395,14 @@ past their budget as well (run record r28), which changed the top's layout
 from that stage on. ``make flat-timing`` on the layouts of r28, one session
 at a time of 4 threads:
 
-======  ======  ==========  ==========  ========  ============  =========
-mode    corner  setup WNS   hold WNS    failing   time, memory  result
-======  ======  ==========  ==========  ========  ============  =========
-func    SS      +11.65      +20.71      0         519 s, 7.3 GB pass
-func    FF      +189.02     +7.02       0         646 s, 7.3 GB pass
-shift   SS      +396.88     +20.71      0         424 s, 7.2 GB pass
-shift   FF      +554.05     +7.02       0         446 s, 7.2 GB pass
-======  ======  ==========  ==========  ========  ============  =========
+======  ======  ==========  ==========  ========  =============  =========
+mode    corner  setup WNS   hold WNS    failing   time, memory   result
+======  ======  ==========  ==========  ========  =============  =========
+func    SS      +11.65      +20.71      0         519 s, 7.3 GB  pass
+func    FF      +189.02     +7.02       0         646 s, 7.3 GB  pass
+shift   SS      +396.88     +20.71      0         424 s, 7.2 GB  pass
+shift   FF      +554.05     +7.02       0         446 s, 7.2 GB  pass
+======  ======  ==========  ==========  ========  =============  =========
 
 (ps.) The worst setup at SS is the top's own smoother path that bounds its
 sign-off (+11.65 ps). Across the partition boundary the worst hold is
@@ -410,7 +410,8 @@ sign-off (+11.65 ps). Across the partition boundary the worst hold is
 figures are those of r26 (hold +10.04 ps at FF). The release run r29
 (commit 0f145bc, clean clone) built the same layouts byte for byte and gave
 the same figures in all four sessions, each a pass (463, 479, 407 and
-424 s).
+424 s), and so did the release run r31 (commit 9a80329, clean clone; 397,
+416, 378 and 376 s, 7.4 GB at most).
 
 Earlier runs
 ------------

@@ -37,3 +37,6 @@ r27,cpr_top,"38ab255, release run of 1.1; whole sign-off SIGNOFF OPEN on the out
 r28,cpr_top,"0f145bc's scripts in the tree of r27 (the partition rebuilt from the tree stage, byte for byte r27's); the symbol inputs' hold margin already after global routing; the top's correlation 11 endpoints beyond 20 ps instead of 191; flat timing passes","final (routed after the port register, electrical and hold ECOs)",11.51,0,7.01 (FF),"561 gcell edges over the adjusted capacity by 578 tracks, none short",0,128811 (partitions included),102212 (standard cells with taps),r28_input_hold_at_global_route.rst
 r29,cpr_partition,"0f145bc, release run of 1.2: make signoff and the views from a clean clone; whole sign-off SIGNOFF PASS (the layout of r25)",final (routed after the hold ECO),3.05,0,5.14 (FF),"151 gcell edges over the adjusted capacity by 165 tracks, none short",0,9174,52878 (standard cells with taps),r29_release.rst
 r29,cpr_top,"0f145bc, release run of 1.2 (the layout of r28; the top's sign-off run made again at 8 cores with the Makefile of dfbb436 after the first was killed for memory); whole sign-off SIGNOFF OPEN on the outline goal alone; flat timing passes","final (routed after the port register, electrical and hold ECOs)",11.51,0,7.01 (FF),"561 gcell edges over the adjusted capacity by 578 tracks, none short",0,128811 (partitions included),102212 (standard cells with taps),r29_release.rst
+r30,cpr_top,"93c6d6b and 9a80329 in r28's tree (dfbb436): the top's timing views written with inputs on one net timed one at a time; the views' port arcs within 1.3 ps of flat timing at SS and FF on r29's layout; both flows redone, byte for byte r29's","final (routed after the port register, electrical and hold ECOs)",11.51,0,7.01 (FF),"561 gcell edges over the adjusted capacity by 578 tracks, none short",0,128811 (partitions included),102212 (standard cells with taps),r30_view_inputs_on_one_net.rst
+r31,cpr_partition,"9a80329, release run of 1.3: make signoff and the views from a clean clone; whole sign-off SIGNOFF PASS (the layout of r25)",final (routed after the hold ECO),3.05,0,5.14 (FF),"151 gcell edges over the adjusted capacity by 165 tracks, none short",0,9174,52878 (standard cells with taps),r31_release.rst
+r31,cpr_top,"9a80329, release run of 1.3 (the layout of r28 and r29); whole sign-off SIGNOFF OPEN on the outline goal alone; flat timing passes; the views' read-back passes","final (routed after the port register, electrical and hold ECOs)",11.51,0,7.01 (FF),"561 gcell edges over the adjusted capacity by 578 tracks, none short",0,128811 (partitions included),102212 (standard cells with taps),r31_release.rst
