@@ -51,7 +51,8 @@ Known limitations
 --release``) were not run. Its rows are those of 1.2 less
 ``views_read_back``, with the same figures: ``cpr_top:goals:die_area_um2``,
 ``rc_correlation``, ``stage_margins`` and ``model_tracking``. The other
-limitations of 1.2 and 1.0 below still hold.
+limitations of 1.2 and 1.0 below still hold. CI (``.ci/run``) passed on a clean clone
+of 6ccf6fd, the commit of run r31's records, in 1,087 s.
 
 Rebuilding 1.3
 ~~~~~~~~~~~~~~

@@ -107,3 +107,14 @@ byte, the SPEF but for its date line, and the GDS but for its time stamps
 
 The layout picture of the README (``make picture-top``) was drawn from this
 run's routed top, and is byte for byte r29's.
+
+CI
+--
+
+After the views, ``.ci/run`` ran on another clean clone, of 6ccf6fd (this
+record's first commit, which changes records, documents and
+``signoff/pending`` from 9a80329), with an empty ``HOME`` and nothing else
+on the machine. It ended::
+
+    check: every step passed
+    CI time: 1087 s
