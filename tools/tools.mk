@@ -27,7 +27,7 @@ endef
 FLOW_TOOL = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 
 # laypnr's own settings that the top's layout hooks source
-TOP_FLOW_TOOL = TOOL_SETTINGS_TCL=$(TOOLS_DIR)/layout_top.tcl
+TOP_FLOW_TOOL = TOOL_SETTINGS_TCL=$(TOOLS_DIR)/layout_top.tcl ECO_HOLD_REPAIR_OPTIONS=-hold_missed_only
 
 # and those of the session that writes the top's hand-off timing views
 VIEW_TOOL_SETTINGS = $(TOOLS_DIR)/timing_view.tcl
