@@ -42,7 +42,7 @@ foreach cell [get_lib_cells -filter "is_buffer == 1" */*] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $barred
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose {*}[env_var_or_empty ECO_HOLD_REPAIR_OPTIONS]
 unset_dont_use $barred
 
 source $::env(FLOW_SCRIPTS)/eco_trim.tcl
