@@ -412,6 +412,8 @@ figures are those of r26 (hold +10.04 ps at FF). The release run r29
 the same figures in all four sessions, each a pass (463, 479, 407 and
 424 s), and so did the release run r31 (commit 9a80329, clean clone; 397,
 416, 378 and 376 s, 7.4 GB at most).
+On the top of r32, whose hold ECO pads no end that meets its margin, the
+four sessions pass as well, with hold at FF +5.92 ps (run record r32).
 
 Earlier runs
 ------------

@@ -40,3 +40,4 @@ r29,cpr_top,"0f145bc, release run of 1.2 (the layout of r28; the top's sign-off 
 r30,cpr_top,"93c6d6b and 9a80329 in r28's tree (dfbb436): the top's timing views written with inputs on one net timed one at a time; the views' port arcs within 1.3 ps of flat timing at SS and FF on r29's layout; both flows redone, byte for byte r29's","final (routed after the port register, electrical and hold ECOs)",11.51,0,7.01 (FF),"561 gcell edges over the adjusted capacity by 578 tracks, none short",0,128811 (partitions included),102212 (standard cells with taps),r30_view_inputs_on_one_net.rst
 r31,cpr_partition,"9a80329, release run of 1.3: make signoff and the views from a clean clone; whole sign-off SIGNOFF PASS (the layout of r25)",final (routed after the hold ECO),3.05,0,5.14 (FF),"151 gcell edges over the adjusted capacity by 165 tracks, none short",0,9174,52878 (standard cells with taps),r31_release.rst
 r31,cpr_top,"9a80329, release run of 1.3 (the layout of r28 and r29); whole sign-off SIGNOFF OPEN on the outline goal alone; flat timing passes; the views' read-back passes","final (routed after the port register, electrical and hold ECOs)",11.51,0,7.01 (FF),"561 gcell edges over the adjusted capacity by 578 tracks, none short",0,128811 (partitions included),102212 (standard cells with taps),r31_release.rst
+r32,cpr_top,"2406896 (clean clone, the partition rebuilt byte for byte as r31): the hold ECO pads no end that meets its margin; the top's correlation 8 endpoints beyond 20 ps instead of 11; the top's sign-off run passes 27 checks and fails levels only for want of the partition's run in the same build; flat timing passes; no whole make signoff","final (routed after the port register, electrical and hold ECOs; the hold ECO adds no cell)",11.51,0,5.93 (FF),"561 gcell edges over the adjusted capacity by 578 tracks, none short",0,128806 (partitions included),102143 (standard cells with taps),r32_top_hold_padding.rst
