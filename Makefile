@@ -384,7 +384,7 @@ $(P_KEYS)/grt: $(P_KEYS)/cts FORCE
 	$(call update_key,$@,$(P_KEYS)/cts $(GRT_SCRIPTS),)
 
 $(P_RESULTS)/5_1_grt.odb: $(P_KEYS)/grt $(P_RESULTS)/4_cts.odb
-	$(PARTITION_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) do-5_1_grt
+	$(PARTITION_FLOW) $(PARTITION_FLOW_LISTS) $(BACK_END_LISTS) TREE_SDC_FILE=$(PARTITION_SDC) do-5_1_grt
 	$(call write_def,$@,$(P_RESULTS)/5_1_grt.def)
 	cp $(P_RESULTS)/5_1_grt.def $(PARTITION_BUILD)/grt.def
 	@grep -E 'slack|cells' $(P_REPORTS)/5_1_grt_figures.rpt

@@ -14,12 +14,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_skew_in.odb 5_0_skew_in.sdc
 source $::env(FLOW_SCRIPTS)/back_end.tcl
 
-set ::clock_tree_built 1
-read_sdc $::env(TREE_SDC_FILE)
-set_propagated_clock [all_clocks]
-
 source $::env(FLOW_SCRIPTS)/extraction.tcl
 extract_and_read 5_0_skew_in
+constrain_on_extraction $::env(RESULTS_DIR)/5_0_skew_in.spef
 
 set ::block [ord::get_db_block]
 set block $::block

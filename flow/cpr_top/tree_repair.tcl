@@ -4,10 +4,7 @@ source $::env(TOP_SCRIPTS)/balance.tcl
 # port budgets from the built tree
 # The flow drops SDC_FILE before this step, so the constraints come in as
 # TREE_SDC_FILE.
-set ::clock_tree_built 1
-read_sdc $::env(TREE_SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+constrain_on_estimate -placement
 write_balance 4_cts_tree
 
 # repair at both corners, then legal places and the SLVT cap

@@ -33,6 +33,17 @@ proc repair_setup_then_hold {setup_margin hold_margin} {
   unset_dont_use $barred
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints look up as they are read, so they are read on the
+# stage's estimated wires, as sign-off reads them on its extraction.
+proc constrain_on_estimate {kind} {
+  estimate_parasitics $kind
+  set ::clock_tree_built 1
+  read_sdc $::env(TREE_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics $kind
+}
+
 # Ports in HOLD_PORT_MARGIN ({ports clock ps}) take their hold that much past
 # the budget until the constraints are read again. The budget's least input
 # delay is 0, so the margin stands in its place.

@@ -5,11 +5,9 @@ load_design 5_0_eco_in.odb 5_0_eco_in.sdc
 # The repairs before routing see estimated wires only. On run r24 one net of
 # the middle channel, 145 um from a BUFx3 to its register, reached 326 ps of
 # slew at SS against the 320 ps limit, which sign-off failed.
-set ::clock_tree_built 1
-read_sdc $::env(TREE_SDC_FILE)
-set_propagated_clock [all_clocks]
 source $::env(FLOW_SCRIPTS)/extraction.tcl
 extract_and_read 5_3_electrical_in
+constrain_on_extraction $::env(RESULTS_DIR)/5_3_electrical_in.spef
 
 # pins over a slew or capacitance limit in any scene, from the timer's report,
 # which must agree with its own counts

@@ -2,19 +2,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_eco_in.odb 5_0_eco_in.sdc
 source $::env(FLOW_SCRIPTS)/back_end.tcl
 
-# port budgets from the routed tree, slack from the extracted wires
-set ::clock_tree_built 1
-read_sdc $::env(TREE_SDC_FILE)
-set_propagated_clock [all_clocks]
-
+# slack from the extracted wires, port budgets from the routed tree on them
 # Extraction reaches the timer only through a SPEF, read for each corner.
 source $::env(FLOW_SCRIPTS)/extraction.tcl
 extract_and_read 5_0_eco_in
+constrain_on_extraction $::env(RESULTS_DIR)/5_0_eco_in.spef
 write_figures eco_before
 
-# The constraints are written as read. Ports in HOLD_PORT_MARGIN then take
-# their hold past the budget again, for the ECO alone.
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+# Ports in HOLD_PORT_MARGIN take their hold past the budget again, for the
+# ECO alone.
 if {[info exists ::env(HOLD_PORT_MARGIN)]} {
   tighten_port_hold eco
 }
@@ -104,7 +100,14 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# The constraints are read again on the new extraction and written as read,
+# for the final stage.
 extract_and_read 5_4_eco
+constrain_on_extraction $::env(RESULTS_DIR)/5_4_eco.spef
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+if {[info exists ::env(HOLD_PORT_MARGIN)]} {
+  tighten_port_hold eco
+}
 eco_flavour_trim $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
 source $::env(FLOW_SCRIPTS)/vt_cap.tcl
 write_figures eco_after

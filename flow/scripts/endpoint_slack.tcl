@@ -13,9 +13,32 @@ if {[env_var_exists_and_non_empty SLACK_DEF]} {
   read_db $::env(SLACK_DB)
 }
 
+# parasitics
+source $::env(LAYER_PARASITICS_FILE)
+if {[env_var_exists_and_non_empty SLACK_LAYER_RC]} {
+  source $::env(SLACK_LAYER_RC)
+}
+proc read_parasitics {} {
+  switch -- $::env(SLACK_PARASITICS) {
+    placement {
+      estimate_parasitics -placement
+    }
+    global_routing {
+      estimate_parasitics -global_routing
+    }
+    default {
+      read_spef $::env(SLACK_PARASITICS)
+    }
+  }
+}
+read_parasitics
+
 # constraints as the stage read them
 # After the tree the port budgets count from the mean clock arrival, which
-# the constraints find only with clock_tree_built set.
+# the constraints find only with clock_tree_built set, and on the parasitics
+# read before them, as sign-off reads them. The parasitics are read again
+# after, since the timer keeps the reduced nets of the first reading once
+# the constraints have asked for an arrival.
 if {$::env(SLACK_CLOCKS) ni {ideal propagated}} {
   error "SLACK_CLOCKS is $::env(SLACK_CLOCKS), not ideal or propagated"
 }
@@ -27,23 +50,7 @@ read_sdc $::env(SLACK_SDC)
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
-
-# parasitics
-source $::env(LAYER_PARASITICS_FILE)
-if {[env_var_exists_and_non_empty SLACK_LAYER_RC]} {
-  source $::env(SLACK_LAYER_RC)
-}
-switch -- $::env(SLACK_PARASITICS) {
-  placement {
-    estimate_parasitics -placement
-  }
-  global_routing {
-    estimate_parasitics -global_routing
-  }
-  default {
-    read_spef $::env(SLACK_PARASITICS)
-  }
-}
+read_parasitics
 
 # the worst path to every endpoint, each check and scene
 # A stage without a single constrained endpoint is an error, never an empty table.

@@ -2,7 +2,8 @@ source $::env(FLOW_SCRIPTS)/back_end.tcl
 
 # The flow's own repair after global routing would take any buffer for hold,
 # so it is skipped (SKIP_INCREMENTAL_REPAIR) and done here as after the tree.
-estimate_parasitics -global_routing
+# port budgets from the tree on the global routes
+constrain_on_estimate -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
@@ -17,8 +18,7 @@ if {[info exists ::env(HOLD_PORT_MARGIN)]} {
 }
 repair_setup_then_hold $::env(GRT_SETUP_MARGIN) $::env(GRT_HOLD_MARGIN)
 if {[info exists ::env(HOLD_PORT_MARGIN)]} {
-  read_sdc $::env(TREE_SDC_FILE)
-  set_propagated_clock [all_clocks]
+  constrain_on_estimate -global_routing
 }
 global_route -start_incremental
 detailed_placement

@@ -4,10 +4,7 @@ source $::env(FLOW_SCRIPTS)/back_end.tcl
 # port budgets from the built tree
 # The flow drops SDC_FILE before this step, so the constraints come in as
 # TREE_SDC_FILE.
-set ::clock_tree_built 1
-read_sdc $::env(TREE_SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+constrain_on_estimate -placement
 
 # repair at both corners, then legal places and the SLVT cap
 repair_setup_then_hold $::env(CTS_SETUP_MARGIN) $::env(CTS_HOLD_MARGIN)
