@@ -167,6 +167,7 @@ margin_run = --run $(notdir $(word 1,$(1))) $(foreach stage,$(MARGIN_STAGES),--s
 .PHONY: set-stage-margins
 set-stage-margins:
 	@test -n "$(MARGIN_FROM)" || { echo "set-stage-margins needs MARGIN_FROM"; exit 1; }
+	@mkdir -p $(C_DIR)
 	python3 $(ROOT)/scripts/stage_margins.py $(foreach entry,$(MARGIN_FROM),$(call margin_run,$(subst $(comma), ,$(entry)))) \
 	  --window $(MARGIN_WINDOW) --write $(MARGINS) --flow-margins $(FLOW_MARGINS) --report $(C_DIR)/margins_set.rpt
 

@@ -82,15 +82,20 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 
 # stage margins
-# Setup repair after the tree and after global routing keeps the setup margin
-# of its stage, and the hold ECO the margins of the final stage. Each is the
-# slack that the stage lost against sign-off on the runs that the file names.
+# Setup repair after the tree and after global routing, hold repair after
+# global routing and the hold ECO keep the margins of their stage. Each is
+# the slack that the stage lost against sign-off on the runs that the file
+# names.
 include $(FLOW_DIR)/cpr_partition/margins.mk
-# Hold repair after the tree and after global routing keeps 10 ps, not those
-# stages' measured hold margins (26 and 21 ps): taken as repair targets, they
-# put in 12,020 hold buffers at the tree against 1,602 (run r18), and the ECO
-# repairs hold again on sign-off's extraction.
+# Hold repair after the tree keeps 10 ps, not the stage's measured hold
+# margin (23 ps on r31 and r34): taken as a repair target, a margin of that
+# size put in 12,020 hold buffers at the tree against 1,602 (run r18), and
+# the later stages repair hold again.
 export CTS_HOLD_MARGIN = 10
+# Hold repair after global routing keeps 10 ps, not the 12 ps that the SRAM
+# pins lost: every endpoint takes the one margin, and at 12 ps the input
+# ports, whose window between the budgets is narrow, lost their setup slack
+# to hold buffers (0.55 ps short at extraction on trial t8).
 export GRT_HOLD_MARGIN = 10
 
 # final report

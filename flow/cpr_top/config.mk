@@ -106,10 +106,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/route_repair.tcl
 
 # stage margins, as at the partition, from the top's own runs, and the top's
-# hold margin of 5 ps after the tree and after global routing
+# hold margin of 5 ps after the tree (35 ps measured on r31 and r32)
 include $(FLOW_DIR)/cpr_top/margins.mk
 export CTS_HOLD_MARGIN = 5
-export GRT_HOLD_MARGIN = 5
 
 # The symbol inputs are repaired for hold 20 ps past their budget, after
 # global routing and again in the hold ECO. Timed flat, the budget counts
