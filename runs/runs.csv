@@ -41,3 +41,10 @@ r30,cpr_top,"93c6d6b and 9a80329 in r28's tree (dfbb436): the top's timing views
 r31,cpr_partition,"9a80329, release run of 1.3: make signoff and the views from a clean clone; whole sign-off SIGNOFF PASS (the layout of r25)",final (routed after the hold ECO),3.05,0,5.14 (FF),"151 gcell edges over the adjusted capacity by 165 tracks, none short",0,9174,52878 (standard cells with taps),r31_release.rst
 r31,cpr_top,"9a80329, release run of 1.3 (the layout of r28 and r29); whole sign-off SIGNOFF OPEN on the outline goal alone; flat timing passes; the views' read-back passes","final (routed after the port register, electrical and hold ECOs)",11.51,0,7.01 (FF),"561 gcell edges over the adjusted capacity by 578 tracks, none short",0,128811 (partitions included),102212 (standard cells with taps),r31_release.rst
 r32,cpr_top,"2406896 (clean clone, the partition rebuilt byte for byte as r31): the hold ECO pads no end that meets its margin; the top's correlation 8 endpoints beyond 20 ps instead of 11; the top's sign-off run passes 27 checks and fails levels only for want of the partition's run in the same build; flat timing passes; no whole make signoff","final (routed after the port register, electrical and hold ECOs; the hold ECO adds no cell)",11.51,0,5.93 (FF),"561 gcell edges over the adjusted capacity by 578 tracks, none short",0,128806 (partitions included),102143 (standard cells with taps),r32_top_hold_padding.rst
+r33,cpr_partition,"d717d3d, make signoff from a clean clone; whole sign-off SIGNOFF PASS (the layout of r31, byte for byte)",final (routed after the hold ECO),3.05,0,5.14 (FF),"151 gcell edges over the adjusted capacity by 165 tracks, none short",0,9174,52878 (standard cells with taps),r33_whole_run_d717d3d.rst
+r33,cpr_top,"d717d3d, make signoff from a clean clone (the layout of r32, byte for byte); whole sign-off SIGNOFF OPEN on the outline goal alone; flat timing passes; the views' read-back not read (the machine was replaced)","final (routed after the port register, electrical and hold ECOs)",11.51,0,5.93 (FF),"561 gcell edges over the adjusted capacity by 578 tracks, none short",0,128806 (partitions included),102143 (standard cells with taps),r33_whole_run_d717d3d.rst
+r34,cpr_partition,"d717d3d with global placement seed 7; capacitance within 5% of the extraction on every layer, 6 endpoints beyond 20 ps; signoff --only slack: setup +2.725 ps, hold +5.421 ps",final (routed after the hold ECO),n/a (not read),n/a (not read),n/a (not read),n/a (not read),n/a (not read),n/a (not read),n/a (not read),r34_fit_margins_and_budgets.rst
+r35,cpr_partition,"d717d3d with the values fitted on r31 and r34, the measured margins and 12 ps of hold after global routing (not committed); the extraction reads -0.55 ps of setup at bc_mu_b_q[1] behind four hold buffers",final (routed after the hold ECO),n/a (not read),n/a (not read),n/a (not read),n/a (not read),n/a (not read),n/a (not read),n/a (not read),r34_fit_margins_and_budgets.rst
+r36,cpr_partition,"as r35 with 10 ps of hold after global routing, built at 4 and at 8 threads with the same figures; signoff --only slack fails setup on 40 input ports (-2.878 ps, -55 ps in all)",final (routed after the hold ECO),1.43,0,3.72 (FF),n/a (not read),n/a (not read),n/a (not read),n/a (not read),r34_fit_margins_and_budgets.rst
+r37,cpr_partition,"as r36 with every stage reading the constraints after its parasitics (the code of a31fed3); signoff --only slack: setup +2.046 ps, hold +3.866 ps; capacitance on M5 -6.42%, 7 endpoints beyond 20 ps",final (routed after the hold ECO),2.09,0,3.94 (FF),n/a (not read),n/a (not read),n/a (not read),n/a (not read),r34_fit_margins_and_budgets.rst
+r37,cpr_top,"as r37's partition; correlation M2 -5.87%, M4 +6.92%, 13 endpoints beyond 20 ps; no sign-off run","final (routed after the port register, electrical and hold ECOs)",7.19,0,4.99 (FF),n/a (not read),n/a (not read),n/a (not read),n/a (not read),r34_fit_margins_and_budgets.rst
