@@ -310,8 +310,14 @@ T_ECO_REPORTS = $(TOP_BUILD)/reports/asap7/$(TOP)/eco
 # Before the hold ECO, tree buffers that only balance levels come out of the
 # branches whose port registers are clocked too late against the mean
 # (flow/cpr_top/port_skew.tcl): the sign-off bound of 5% of the period, less
-# 5 ps, for clk_core, whose port registers the output stage holds.
-PORT_SKEW_SETTINGS = PORT_SKEW_CLOCK=clk_core PORT_SKEW_LIMIT_PCT=5 PORT_SKEW_MARGIN=5 PORT_SKEW_NEAR=10 \
+# 5 ps, for clk_core, whose port registers the output stage holds. A buffer
+# comes out only if its driver stands within PORT_SKEW_NEAR um: on r38 the
+# output stage's branch runs 540 um east of the root, and the single-load
+# buffers above its late leaves stood 10.2 and 13.9 um from their drivers, so
+# at 10 um none came out and 19 (SS) to 46 (FF) port registers stayed beyond
+# the bound. A buffer taken out leaves at most 15 um more clock wire on
+# its driver, a BUFx12f.
+PORT_SKEW_SETTINGS = PORT_SKEW_CLOCK=clk_core PORT_SKEW_LIMIT_PCT=5 PORT_SKEW_MARGIN=5 PORT_SKEW_NEAR=15 \
   TREE_BUFFER_CELLS=BUF TREE_BUFFER_NAMES=clkbuf_
 
 $(T_KEYS)/eco: $(T_KEYS)/route FORCE

@@ -261,10 +261,19 @@ if {[llength $removed] > 0} {
   detailed_route {*}$arguments
   extract_and_read 5_3_skew
 }
+set beyond 0
 foreach scene $scenes {
   lassign [port_offsets $clock $scene] mean scene_offsets count
   report_offsets after $clock $scene $mean $scene_offsets $count $limit
+  foreach value [dict values $scene_offsets] {
+    if {abs($value) > $limit} { incr beyond }
+  }
 }
 puts "port_skew: [llength $removed] tree buffers taken out: $removed"
+# A port register still beyond the sign-off bound fails the stage here, not
+# an hour later in sign-off's clock check (run r38).
+if {$beyond > 0} {
+  error "port_skew: $beyond port register offsets beyond [format %.2f $limit] ps after the stage"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_0_eco_in.odb
