@@ -48,3 +48,5 @@ r35,cpr_partition,"d717d3d with the values fitted on r31 and r34, the measured m
 r36,cpr_partition,"as r35 with 10 ps of hold after global routing, built at 4 and at 8 threads with the same figures; signoff --only slack fails setup on 40 input ports (-2.878 ps, -55 ps in all)",final (routed after the hold ECO),1.43,0,3.72 (FF),n/a (not read),n/a (not read),n/a (not read),n/a (not read),r34_fit_margins_and_budgets.rst
 r37,cpr_partition,"as r36 with every stage reading the constraints after its parasitics (the code of a31fed3); signoff --only slack: setup +2.046 ps, hold +3.866 ps; capacitance on M5 -6.42%, 7 endpoints beyond 20 ps",final (routed after the hold ECO),2.09,0,3.94 (FF),n/a (not read),n/a (not read),n/a (not read),n/a (not read),r34_fit_margins_and_budgets.rst
 r37,cpr_top,"as r37's partition; correlation M2 -5.87%, M4 +6.92%, 13 endpoints beyond 20 ps; no sign-off run","final (routed after the port register, electrical and hold ECOs)",7.19,0,4.99 (FF),n/a (not read),n/a (not read),n/a (not read),n/a (not read),r34_fit_margins_and_budgets.rst
+r38,cpr_partition,"a31fed3, make signoff from a clean clone; whole sign-off SIGNOFF PASS, 27 checks (lock not applicable: no lock beside the clone on the new machine)",final (routed after the hold ECO),2.09,0,3.94 (FF),"196 gcell edges over the adjusted capacity by 229 tracks, none short",0,9131,"53028 (standard cells with taps; fill and decap left out)",r38_whole_run_a31fed3.rst
+r38,cpr_top,"a31fed3, make signoff from a clean clone; whole sign-off SIGNOFF FAIL on clocks (port registers up to 34.83, 34.97 and 35.48 ps from the mean at SS, TT and FF against 34.48 ps; the port register ECO took no buffer out) and OPEN on the outline goal; flat timing passes","final (routed after the port register, electrical and hold ECOs)",7.19,0,4.99 (FF),"567 gcell edges over the adjusted capacity by 589 tracks, none short",0,128749 (partitions included),"100995 (standard cells with taps; fill and decap left out)",r38_whole_run_a31fed3.rst
