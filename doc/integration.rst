@@ -509,13 +509,13 @@ Sign-off status
 ---------------
 
 The partition is signed off and the top is not. The figures below come from
-the release run r31: ``make signoff`` from a clean checkout of commit
-9a80329, with a whole run of the sign-off command at each level, the
+the release run r39: ``make signoff`` from a clean checkout of commit
+18d9d72, with a whole run of the sign-off command at each level, the
 project's own checks, and the hand-off views with their read-back. The
 partition's run ended SIGNOFF PASS. The top's ended SIGNOFF OPEN, with every
 check passing but the outline goal of the RTL freeze.
 
-.. list-table:: Figures of run r31
+.. list-table:: Figures of run r39
    :header-rows: 1
 
    * - Figure
@@ -527,48 +527,48 @@ check passing but the outline goal of the RTL freeze.
      - SIGNOFF OPEN, 28 checks passed, outline goal open
      - SIGNOFF PASS
    * - setup slack, SS
-     - +1.6 ps
-     - +11.6 ps
+     - +2.0 ps
+     - +7.5 ps
      - 0
    * - hold slack, FF
-     - +6.7 ps
-     - +7.0 ps
+     - +3.9 ps
+     - +5.0 ps
      - 0
    * - mean arrival of ``clk_core`` at the registers, SS, TT, FF
      -
-     - 524.7, 407.1, 340.4 ps
+     - 472.2, 364.8, 304.1 ps
      -
    * - mean arrival of ``clk_fabric`` at the registers, SS, TT, FF
      -
-     - 182.2, 136.1, 110.7 ps
+     - 160.9, 122.8, 101.5 ps
      -
    * - port registers from the mean arrival, ``clk_core``, SS, TT, FF
      -
-     - 11.6, 14.3, 16.1 ps
+     - 20.4, 24.1, 26.6 ps
      - 34.5 ps
    * - port registers from the mean arrival, ``clk_fabric``, SS, TT, FF
      -
-     - 2.9, 5.5, 6.8 ps
+     - 1.0, 4.2, 6.0 ps
      - 125 ps
    * - power at TT on the workload (estimate)
-     - 49.1 mW, of which the SRAM 9.46 mW
-     - 476.9 mW, of which the eight partitions 392.7 mW
+     - 48.9 mW, of which the SRAM 9.46 mW
+     - 474.8 mW, of which the eight partitions 390.9 mW
      -
    * - current of each rail, power over 0.70 V (estimate)
-     - 70.1 mA
-     - 681 mA, 9.5 mA a bump on average
+     - 69.8 mA
+     - 678 mA, 9.4 mA a bump on average
      -
    * - static drop of ``VDD`` (estimate)
-     - 0.29% (2.02 mV)
-     - 1.32% (9.27 mV)
+     - 0.25% (1.76 mV)
+     - 1.32% (9.22 mV)
      - 1% and 2%
    * - static drop of ``VSS`` (estimate)
-     - 0.27% (1.90 mV)
-     - 1.68% (11.73 mV)
+     - 0.26% (1.84 mV)
+     - 1.67% (11.70 mV)
      - 1% and 2%
    * - static drop of both levels added (estimate)
      -
-     - ``VDD`` 1.61%, ``VSS`` 1.95%
+     - ``VDD`` 1.57%, ``VSS`` 1.93%
      - 3%
    * - DRC, LVS, routing
      - pass
@@ -589,7 +589,7 @@ check passing but the outline goal of the RTL freeze.
    * - flat timing of the top with its partitions, worst setup at SS and hold
        at FF (paths through the SRAM are estimates)
      -
-     - +11.65 ps; +7.02 ps in both modes
+     - +7.49 ps; +4.70 ps in both modes
      - 0
    * - hand-off views read back: LEF, GDS; port arcs within 2 ps of flat
        timing
@@ -612,13 +612,14 @@ are below.
      - Keeps the top open. The weight bits of the neighbor exchange add a row
        to the middle channel.
    * - ``rc_correlation``
-     - the partition's M4 and M5 read 6.3% and 7.1% low, and 9 partition and
-       11 top endpoints lie beyond 20 ps
+     - the partition's M5 reads 6.4% low, the top's M2 5.9% low and M4 6.9%
+       high, and 7 partition and 13 top endpoints lie beyond 20 ps
      - A target of the flow. Sign-off extracts its own parasitics, so its
        figures do not rest on the fit.
    * - ``stage_margins``
-     - on r19 the tree stage lost 35.5 ps of setup on register data against
-       a margin of 5 ps; on r31 no endpoint that meets its margin fails
+     - on r39 the partition's tree stage lost 30 ps of setup on register
+       data against a margin of 23 ps; no endpoint that meets its margin
+       fails
      - A target of the flow.
    * - ``model_tracking``
      - in the sparse-pilot fast-drift case, 0.0504 to 0.0527 rad RMS against

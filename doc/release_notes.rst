@@ -1,6 +1,91 @@
 frogbit-cpr release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the tag ``v1.4``. Its figures come from run r39, a ``make
+-j3 signoff SIGNOFF_FLAGS=--record`` followed by ``make views`` and ``make
+views-check``, from a clean clone of commit 18d9d72 with an empty
+``build/``. The commits between 18d9d72 and the tag change records,
+documents and ``signoff/pending``, and no input of the flow, the checks or
+the sign-off configuration.
+
+What changed from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is that of 1.3. The flow changed in four ways, so both layouts are
+new:
+
+- The top's hold ECO no longer pads ends that already meet its margin
+  (commits 1943b3e and 2406896, run record r32); on 1.3's layout that
+  padding had put 69 buffers on paths without a hold violation.
+- Every stage reads its parasitics, then the constraints, then the
+  parasitics again, as sign-off does (commit c1d990f). The port budgets
+  count from the register nearest the mean clock arrival, which the
+  constraints look up when they are read; read before the parasitics, the
+  flow counted from another register than sign-off, and a trial failed
+  sign-off on 40 input ports by up to 2.88 ps (run record r34).
+- The partition's per-layer values are fitted on runs of the present RTL,
+  and both levels' stage margins measured on runs with fitted values
+  (commit a31fed3; correlation record, "Eighth attempt").
+- The top's port register ECO takes a tree buffer out where its driver
+  stands within 15 um instead of 10, and stops with an error while a port
+  register stays beyond the sign-off bound (commit 18d9d72). On run r38,
+  the same flow without it, the output stage's registers stood up to
+  35.48 ps from the mean clock arrival against 34.48 ps, and sign-off's
+  clock check failed the top (run record r38).
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+Run r39 made a whole run of the sign-off command at each level:
+
+- ``cpr_partition``: **SIGNOFF PASS**, 28 checks passed, the lock check
+  among them. Setup +2.05 ps at SS, hold +3.87 ps at FF, static drop 0.26%
+  against its 1%, 48.86 mW at TT on the workload (estimate).
+- ``cpr_top``: **SIGNOFF OPEN**, 28 checks passed, the lock check among
+  them. Setup +7.49 ps at SS, hold +4.97 ps at FF, static drop 1.32% on
+  ``VDD`` and 1.67% on ``VSS`` against 2%, port registers within 26.6 ps
+  of the mean clock arrival against 34.5 ps, 474.8 mW at TT (estimate). The
+  one open check is, as in every release, the goal ``die_area_um2``:
+  188,486 um2 against 188,155 um2.
+
+The partition is signed off and the top is not.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is not empty, so the release bars (``signoff run
+--release``) were not run. Its rows are those of 1.3, with r39's figures:
+
+- ``cpr_top:goals:die_area_um2``, ``model_tracking``: unchanged.
+- ``rc_correlation``: eight attempts. On r39 the partition's M5 reads 6.42%
+  low and 7 neighbor outputs lie beyond 20 ps; the top's M2 and M4 miss by
+  5.87% and 6.92%, and 13 endpoints lie beyond 20 ps, up to 91.9 ps, over
+  broadcast nets that the global route lays longer than the router.
+- ``stage_margins``: no endpoint that meets its margin fails sign-off at
+  either level on r39, but the tree stage's setup margin does not bound the
+  fresh run (partition register data 30 ps against 23 ps), and the hold
+  margins after the tree stay set by hand.
+
+The other limitations of 1.3 and before still hold. CI (``.ci/run``) on a
+clean clone of bd045d7, the commit of run r38's record with the code of
+18d9d72, had not ended when these notes were first written.
+
+Rebuilding 1.4
+~~~~~~~~~~~~~~
+
+As for 1.0 below, from a clean checkout of the tag ``v1.4``. Run r39's
+``make signoff`` took 91 minutes up to the top's sign-off run, beside other
+runs, and the top's sign-off run 116 minutes at 8 cores. The sign-off
+command's lock check compares ``signoff/`` with the specification's lock
+placed beside the checkout; without it the check is not applicable, as in
+the partition's run of r38.
+
+The tags name these commits: ``v1.0`` 716a1a3, ``v1.1`` e67e158, ``v1.2``
+35ce5d6, ``v1.3`` e606852, ``v1.4`` the commit that the README names.
+
 Release 1.3
 -----------
 

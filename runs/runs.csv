@@ -50,3 +50,5 @@ r37,cpr_partition,"as r36 with every stage reading the constraints after its par
 r37,cpr_top,"as r37's partition; correlation M2 -5.87%, M4 +6.92%, 13 endpoints beyond 20 ps; no sign-off run","final (routed after the port register, electrical and hold ECOs)",7.19,0,4.99 (FF),n/a (not read),n/a (not read),n/a (not read),n/a (not read),r34_fit_margins_and_budgets.rst
 r38,cpr_partition,"a31fed3, make signoff from a clean clone; whole sign-off SIGNOFF PASS, 27 checks (lock not applicable: no lock beside the clone on the new machine)",final (routed after the hold ECO),2.09,0,3.94 (FF),"196 gcell edges over the adjusted capacity by 229 tracks, none short",0,9131,"53028 (standard cells with taps; fill and decap left out)",r38_whole_run_a31fed3.rst
 r38,cpr_top,"a31fed3, make signoff from a clean clone; whole sign-off SIGNOFF FAIL on clocks (port registers up to 34.83, 34.97 and 35.48 ps from the mean at SS, TT and FF against 34.48 ps; the port register ECO took no buffer out) and OPEN on the outline goal; flat timing passes","final (routed after the port register, electrical and hold ECOs)",7.19,0,4.99 (FF),"567 gcell edges over the adjusted capacity by 589 tracks, none short",0,128749 (partitions included),"100995 (standard cells with taps; fill and decap left out)",r38_whole_run_a31fed3.rst
+r39,cpr_partition,"18d9d72, release run of 1.4: make signoff and the views from a clean clone; whole sign-off SIGNOFF PASS, 28 checks (the figures of r38)",final (routed after the hold ECO),2.09,0,3.94 (FF),"196 gcell edges over the adjusted capacity by 229 tracks, none short",0,9131,"53028 (standard cells with taps; fill and decap left out)",r39_release.rst
+r39,cpr_top,"18d9d72, release run of 1.4; the port register ECO takes out two tree buffers; whole sign-off SIGNOFF OPEN on the outline goal alone (port registers within 26.6 ps of the mean); flat timing passes","final (routed after the port register, electrical and hold ECOs)",7.19,0,4.99 (FF),"567 gcell edges over the adjusted capacity by 589 tracks, none short",0,128748 (partitions included),"100993 (standard cells with taps; fill and decap left out)",r39_release.rst
