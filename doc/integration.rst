@@ -594,7 +594,7 @@ check passing but the outline goal of the RTL freeze.
    * - hand-off views read back: LEF, GDS; port arcs within 2 ps of flat
        timing
      -
-     - pass; every port arc within 1.3 ps at SS and FF
+     - pass; every port arc within 0.92 ps at SS and FF
      - 2 ps
 
 The last four rows are checks of the project (scripts' manual, section

@@ -69,9 +69,12 @@ Known limitations
   fresh run (partition register data 30 ps against 23 ps), and the hold
   margins after the tree stay set by hand.
 
-The other limitations of 1.3 and before still hold. CI (``.ci/run``) on a
-clean clone of bd045d7, the commit of run r38's record with the code of
-18d9d72, had not ended when these notes were first written.
+The other limitations of 1.3 and before still hold. CI (``.ci/run``) passed
+on a clean clone of bd045d7, the commit of run r38's record with the code of
+18d9d72, in 2,258 s, over the requirements' aim of 30 minutes: it shared the
+machine with the end of r39's top sign-off run and with the views'
+read-back. Alone on the machine the same steps took 1,066 s on 2406896
+(release 1.3's CI: 1,087 s).
 
 Rebuilding 1.4
 ~~~~~~~~~~~~~~

@@ -106,6 +106,23 @@ timer (r31: 12.7 ps).
 Views
 -----
 
-``make views`` built every view (status 0). ``make -k views-check`` had
-not ended when this record was first written; its result follows below
-once read.
+``make views`` built every view (status 0), and ``make -k views-check``
+passed (status 0, 15:37 to 16:19, beside the CI run for its first 22
+minutes)::
+
+    views check: layout view 613.98 x 306.99 um, 945 signal pins, 2 supply pins, keep-out from (460.485, 204.660) um
+    views check: layout view PASS
+    views check: port arcs at slow PASS   (every arc within 0.92 ps of flat timing, tolerance 2 ps)
+    views check: port arcs at fast PASS   (every arc within 0.71 ps)
+    views check: GDS PASS                 (top cell, the eight partitions, the SRAM an empty cell, the keep-out)
+    5 passed, 0 failed                    (the read-back's self-test)
+    views check: PASS
+
+CI
+--
+
+``.ci/run`` on a clean clone of bd045d7 (the record of r38, with the code
+of 18d9d72), with an empty ``HOME``, passed with ``CI time: 2258 s``. It
+started at 15:14, beside the last 20 minutes of this run's top sign-off
+(its DRC) and then beside ``make views-check``, so the time is not that of
+the machine alone.
