@@ -87,7 +87,7 @@ placed beside the checkout; without it the check is not applicable, as in
 the partition's run of r38.
 
 The tags name these commits: ``v1.0`` 716a1a3, ``v1.1`` e67e158, ``v1.2``
-35ce5d6, ``v1.3`` e606852, ``v1.4`` the commit that the README names.
+35ce5d6, ``v1.3`` e606852, ``v1.4`` 7434270.
 
 Release 1.3
 -----------
