@@ -131,7 +131,9 @@ none), and the test or run that covers it. Bench runs are named by their
      - high
      - The request drops at once, but the committed set is held for two
        fabric cycles after the reset is seen, longer than the core's load
-       takes after the request.
+       takes after the request while ``clk_core`` runs at least 1.25 times
+       as fast as ``clk_fabric`` (design specification, section "Clocks,
+       resets and modes").
      - ``fabric_commit`` (each superframe checked against both sets; a reset
        54 and 55 fabric cycles after the commit brackets the load)
    * - T1

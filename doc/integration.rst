@@ -134,10 +134,14 @@ Clocks
      - 8 ps
 
 ``scan_en`` selects the mode: low in ``func``, high in ``shift``, where both
-clock ports carry the scan shift clock. The two clocks are asynchronous and
-need no phase or frequency relation to each other. Every crossing inside is a
-level handshake through two-flop synchronizers (design specification, section
-"Clocks, resets and modes"). The macro has no generated or divided clock.
+clock ports carry the scan shift clock. The two clocks are asynchronous, at
+any phase to each other. In mode ``func`` neither runs above its rated
+frequency, and ``clk_core`` runs at least 1.25 times as fast as ``clk_fabric``
+(500 MHz against 400 MHz). ``clk_fabric`` may stop between AHB-Lite transfers
+in mode ``func``; the stream and its counters go on, and a commit, a fetch or
+a status copy waits for it. Every crossing inside is a level handshake through
+two-flop synchronizers (design specification, section "Clocks, resets and
+modes"). The macro has no generated or divided clock.
 
 Sign-off times the macro on extracted parasitics at SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C), with a derate of 5% on cells and nets,
@@ -242,16 +246,21 @@ power-up request as its fetch. The AHB-Lite response is defined from the third
 rising edge of ``clk_fabric`` with ``rst_fabric_n`` low, which the shortest
 reset covers.
 
-``rst_core_n`` is registered at its pin and again next to every unit, so the
-core domain is in reset from the second rising edge after ``rst_core_n`` falls
-to the second edge after it rises. ``rst_fabric_n`` acts directly. After the
-release the core fetches the committed set, the defaults after power-up, over
-the configuration handshake. The fetch takes at most 22 core cycles while
-``clk_fabric`` runs, the fabric domain is out of reset and no commit is being
-computed. ``in_sof`` is dropped in the first 32 core cycles after
-``rst_core_n`` rises (cycle 0 being the first with ``rst_core_n`` high) and
-taken from cycle 32 on, once the fetch has completed. Software waits for
-``STATUS.CORE_READY`` before it reads a counter or commits a configuration.
+``rst_core_n`` is registered at its pin and again next to every unit, so each
+unit's reset is low from the second rising edge of ``clk_core`` that samples
+``rst_core_n`` low to the second that samples it high. Registers with a reset
+clear at the third edge that samples ``rst_core_n`` low, and every output is
+zero from that edge until new input reaches it; the first two such edges may
+still launch results. ``rst_fabric_n`` acts directly. After the release the
+core fetches the committed set, the defaults after power-up, over the
+configuration handshake. At the rated frequencies the fetch loads bank 0 at
+most 22 core cycles after ``rst_core_n`` rises, while ``clk_fabric`` runs, the
+fabric domain is out of reset and no commit is being computed; when ``BUSY``
+clears after a core reset is not bounded. Counting cycle 0 as the first with
+``rst_core_n`` high, input cycles before cycle 32, and before the fetch has
+loaded its set, are ignored and not counted; ``in_sof`` is taken from cycle 32
+on. Software waits for ``STATUS.CORE_READY`` before it reads a counter or
+commits a configuration.
 
 A reset of one domain alone leaves the other domain running. No port accepts a
 transfer while the logic behind it is in reset.
@@ -267,14 +276,13 @@ transfer while the logic behind it is in reset.
        the status counters to zero. Superframes in flight are dropped. The
        core then fetches the committed set. A commit in flight serves as the
        fetch, and its set is used.
-     - Superframes in flight leave with ``out_valid`` low. Input cycles are
-       ignored and not counted while the core domain is in reset and until
-       the fetched set is active, and ``in_sof`` is taken from cycle 32 on.
-       The later cycles of a dropped superframe count as stray once the core
-       is ready. Over AHB-Lite, ``STATUS`` shows ``BUSY`` for the fetch and
-       ``CORE_READY`` low, counter reads get ERROR, and a ``CTRL.COMMIT``
-       whose address phase sees the fetch's ``BUSY`` gets ERROR and must be
-       repeated.
+     - Superframes in flight leave with ``out_valid`` low. Input cycles
+       before cycle 32, and before the fetch has loaded its set, are ignored
+       and not counted; those of a superframe whose ``in_sof`` was ignored
+       count as stray from then on. Over AHB-Lite, ``STATUS`` shows ``BUSY``
+       for the fetch and ``CORE_READY`` low, counter reads get ERROR, and a
+       ``CTRL.COMMIT`` whose address phase sees the fetch's ``BUSY`` gets
+       ERROR and must be repeated.
    * - ``rst_fabric_n`` alone
      - Returns the registers to their defaults, drops the configuration
        request and cancels a commit that the core has not yet taken. A commit
@@ -287,7 +295,7 @@ transfer while the logic behind it is in reset.
        in progress at such an edge. A read addressed before the reset
        completes with OKAY and its data. After the reset ``CORE_READY`` reads
        0 and counter reads get ERROR until the first status copy arrives,
-       about six fabric cycles later.
+       about six fabric cycles later at the rated frequencies.
    * - both together
      - Everything returns to the defaults.
      - As for each alone. The fetch completes once the fabric domain is out

@@ -46,7 +46,8 @@ Buses carry lane ``j`` in bits ``10j+9:10j`` (samples) or ``12j+11:12j``
      - in
      -
      - south
-     - register clock, 400 MHz, asynchronous to ``clk_core``
+     - register clock, at most 400 MHz and at most 0.8 times the frequency
+       of ``clk_core``, asynchronous to ``clk_core``
    * - ``rst_fabric_n``
      - 1
      - in
@@ -400,12 +401,17 @@ is one 32-bit word, and bits not listed read 0 and ignore writes.
 
 ``SPACING`` to ``PN_VAR`` read back the value written, not the committed one.
 The three counters live in the core domain (``rst_core_n`` clears them) and are
-copied to the fabric side at least every 16 fabric cycles. After a fabric
-reset ``CORE_READY`` reads 0, and counter reads get ERROR, until the first copy
-arrives, about six fabric cycles later. After a core reset ``BUSY`` can clear
-before ``CORE_READY`` rises; software waits for ``CORE_READY``. When an
-``in_sof`` is dropped after a core reset, the later cycles of that superframe
-count as stray once the core is ready.
+copied to the fabric side at least every 16 fabric cycles. ``SF_COUNT`` counts
+a superframe at the cycle of its third pilot, ``DROP_COUNT`` at the cycle after
+its end and ``STRAY_COUNT`` at the stray cycle, each within four core cycles,
+and a read shows the count at most 20 fabric cycles later. After a fabric reset
+``CORE_READY`` reads 0, and counter reads get ERROR, until the first copy
+arrives, about six fabric cycles later at the rated frequencies. After a core
+reset ``BUSY`` can clear before ``CORE_READY`` rises; software waits for
+``CORE_READY``. Counting cycle 0 as the first with ``rst_core_n`` high, input
+cycles before cycle 32, and before the fetch has loaded its set, are ignored
+and not counted; when an ``in_sof`` is ignored so, the later cycles of that
+superframe count as stray from then on.
 
 AHB-Lite transfers
 ------------------
@@ -475,7 +481,8 @@ constants ``EGAIN``, ``SOFT_GAIN``, ``INV_P``) and a request; the core side
 answers with an acknowledge and has a fetch request of its own. All three are
 levels, each crossing through a ``cpr_sync``.
 
-1. An OKAY write of ``CTRL.COMMIT`` sets ``BUSY``. The fabric side computes the
+1. An OKAY write of ``CTRL.COMMIT`` sets ``BUSY`` in its response cycle, so the
+   transfer addressed in that cycle sees it. The fabric side computes the
    derived constants (at most 64 fabric cycles), waits until the acknowledge is
    low, copies the registers into the committed set and raises the request.
 2. The core, idle and ready, sees the request high, loads the committed set
@@ -484,7 +491,9 @@ levels, each crossing through a ``cpr_sync``.
    switch happens at the first such ``in_sof``, or at the load if no
    superframe is open then: the first cycle at or after the load that has an
    ``in_sof`` or no superframe open. The load is the first cycle in which the
-   bank shows the new set.
+   bank shows the new set. The load comes at most 64 fabric cycles and four
+   core cycles after the end of the ``CTRL.COMMIT`` write's response, later
+   only in the races of the table below.
 3. ``L`` cycles after the switch the core raises the acknowledge.
 4. The fabric side lowers the request, the core lowers the acknowledge, and
    ``BUSY`` clears when the fabric side sees it low.
@@ -534,14 +543,19 @@ address phase sees ``BUSY`` from a fetch gets ERROR and must be repeated.
        committed set (the commit's) as its fetch and acknowledges it, which
        ends the commit
    * - core reset alone, mid-traffic
-     - superframes in flight leave with ``out_valid`` low; ``in_sof`` in the
-       first 32 cycles after ``rst_core_n`` rises is dropped, from cycle 32 on
-       it is taken once the fetch has completed
+     - every output is zero from the third rising edge of ``clk_core`` that
+       samples ``rst_core_n`` low until new input reaches it; the first two
+       such edges may still launch results, and superframes in flight leave
+       with ``out_valid`` low; ``in_sof`` in the first 32 cycles after
+       ``rst_core_n`` rises is dropped, from cycle 32 on it is taken once the
+       fetch has loaded its set
    * - both resets together
      - everything returns to the defaults; the fetch completes once the fabric
        domain is out of reset
 
-The fetch takes at most 22 core cycles after ``rst_core_n`` rises while
-``clk_fabric`` runs, the fabric domain is out of reset and no commit is being
-computed. ``CORE_READY`` is the core's ready state seen through the crossing,
-so it may read high for up to three fabric cycles after ``rst_core_n`` falls.
+At the rated frequencies the fetch loads bank 0 at most 22 core cycles after
+``rst_core_n`` rises while ``clk_fabric`` runs, the fabric domain is out of
+reset and no commit is being computed; when ``BUSY`` clears after a core reset
+is not bounded. ``CORE_READY`` is the core's ready state seen through the
+crossing, so at the rated frequencies it may read high for up to three fabric
+cycles after ``rst_core_n`` falls.

@@ -545,7 +545,9 @@ Clocks, resets and modes
      - 400 MHz (2.5 ns)
      - AHB-Lite slave and registers, top only
 
-The clocks are asynchronous. Every crossing is a level handshake through
+The clocks are asynchronous. In mode ``func`` neither runs above its rated
+frequency, and ``clk_core`` runs at least 1.25 times as fast as ``clk_fabric``.
+Every crossing is a level handshake through
 ``cpr_sync`` two-flop synchronizers, bounded by one core period. In mode
 ``shift`` both clock ports carry the 100 MHz scan clock.
 
@@ -554,9 +556,12 @@ controller releases them, holding each low for at least four cycles of its
 clock, with both clocks running. A fabric clock that starts more than about
 4 ns after the resets are asserted lets the core take the fabric side's
 power-up request as its fetch. The core reset is registered at its pin and again next to every unit,
-so that no reset net has to cross the die in one cycle: the core domain is in
-reset from the second edge after ``rst_core_n`` falls to the second edge after
-it rises, and "in reset" means this delayed state below. The fabric domain,
+so that no reset net has to cross the die in one cycle: each unit's reset is
+low from the second rising edge of ``clk_core`` that samples ``rst_core_n`` low
+to the second that samples it high, and "in reset" means this delayed state
+below. Registers with a reset clear at the third edge that samples
+``rst_core_n`` low, and every output is zero from that edge until new input
+reaches it; the first two such edges may still launch results. The fabric domain,
 small and at 400 MHz, takes ``rst_fabric_n`` directly. No flip-flop has an asynchronous
 reset, so every flip-flop can be scanned. Control registers reset; datapath registers do not. Every clock gate
 is open while its domain's reset is asserted, so that synchronous resets reach
@@ -565,12 +570,13 @@ the gated registers.
 A reset of the core domain alone clears the control state, drops the
 superframes in flight (their outputs leave with ``out_valid`` low), clears both
 banks to the defaults and the status counters to zero. After it the core
-fetches the committed set over the configuration handshake and ignores the
-input until the fetched set is active. The fetch takes at most 22 core cycles
-while ``clk_fabric`` runs and its domain is out of reset; an ``in_sof`` is
-dropped in the first 32 cycles after ``rst_core_n`` rises and accepted from the
-32nd on (cycle 0 being the first with ``rst_core_n`` high). Cycles ignored this
-way are not counted.
+fetches the committed set over the configuration handshake. At the rated
+frequencies the fetch loads bank 0 at most 22 core cycles after ``rst_core_n``
+rises, while ``clk_fabric`` runs and its domain is out of reset; when ``BUSY``
+clears after a core reset is not bounded. Counting cycle 0 as the first with
+``rst_core_n`` high, input cycles before cycle 32, and before the fetch has
+loaded its set, are ignored and not counted; an ``in_sof`` is accepted from
+cycle 32 on.
 
 A reset of the fabric domain alone returns the registers to their defaults and
 the AHB port to its reset response, drops the configuration request, and cancels
