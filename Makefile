@@ -316,9 +316,12 @@ T_ECO_REPORTS = $(TOP_BUILD)/reports/asap7/$(TOP)/eco
 # buffers above its late leaves stood 10.2 and 13.9 um from their drivers, so
 # at 10 um none came out and 19 (SS) to 46 (FF) port registers stayed beyond
 # the bound. A buffer taken out leaves at most 15 um more clock wire on
-# its driver, a BUFx12f.
+# its driver, a BUFx12f. Where that is not enough, tree buffers above the
+# late port registers take their SLVT twin (PORT_SKEW_FAST_VT), which needs
+# no new routing: on trial r40 no buffer stood near enough, and 27 swaps
+# brought 325 offsets beyond the bound (up to 41.68 ps at FF) within it.
 PORT_SKEW_SETTINGS = PORT_SKEW_CLOCK=clk_core PORT_SKEW_LIMIT_PCT=5 PORT_SKEW_MARGIN=5 PORT_SKEW_NEAR=15 \
-  TREE_BUFFER_CELLS=BUF TREE_BUFFER_NAMES=clkbuf_
+  TREE_BUFFER_CELLS=BUF TREE_BUFFER_NAMES=clkbuf_ PORT_SKEW_FAST_VT=SL
 
 $(T_KEYS)/eco: $(T_KEYS)/route FORCE
 	$(call update_key,$@,$(T_KEYS)/route $(addprefix $(ROOT)/flow/scripts/,eco_electrical.tcl eco_hold.tcl eco_trim.tcl back_end.tcl \

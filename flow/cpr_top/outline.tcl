@@ -57,8 +57,13 @@ foreach layer [$tech getLayers] {
 }
 set link_width [expr {2 * $links / $tracks_per_dbu}]
 
+# The sum goes to the nearest whole row. Where that is less than half a row
+# short, the links take the missing M4 and M6 tracks over the halos, where no
+# cell stands and the partitions' pins are on M5. On trial r40, 28 rows for a
+# sum of 28.2 routed with no violation, and the global route's overflow was
+# that of 29 rows within 1%.
 set mid [expr {2 * $halo_y + $register_rows * $row + $link_width}]
-set mid [expr {int(ceil($mid / double($row))) * $row}]
+set mid [expr {int(round($mid / double($row))) * $row}]
 set limit [expr {round($::env(CHANNEL_LIMIT) * $dbu)}]
 if {$mid > $limit || $side > $limit} {
   error "channels of [plan_microns $mid] and [plan_microns $side] um, over the limit of $::env(CHANNEL_LIMIT)"

@@ -9,7 +9,9 @@
 # feeding the next alone, that only balance levels. This stage takes buffers
 # out of such chains in the branches whose port registers are late, one at a
 # time, while every port register below stays within the bound on the early
-# side too, and routes the joined nets again. The hold ECO follows.
+# side too, and routes the joined nets again. Where that leaves port
+# registers late, tree buffers above them take the fast Vt. The hold ECO
+# follows.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_skew_in.odb 5_0_skew_in.sdc
 source $::env(FLOW_SCRIPTS)/back_end.tcl
@@ -261,6 +263,114 @@ if {[llength $removed] > 0} {
   detailed_route {*}$arguments
   extract_and_read 5_3_skew
 }
+
+# Where no buffer can come out, as on a branch whose buffers stand far apart,
+# tree buffers above late port registers take their SLVT twin, which has the
+# same footprint and needs no new routing. A swap moves the mean by its
+# advance times the share of registers below, and is kept only where the
+# port registers' lateness beyond the target falls and none becomes too early
+# in any scene.
+proc late_values {offsets target} {
+  set values {}
+  dict for {scene_name scene_offsets} $offsets {
+    foreach value [dict values $scene_offsets] {
+      if {$value > $target} { lappend values $value }
+    }
+  }
+  return $values
+}
+proc excess {values target} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value - $target}]
+  }
+  return $total
+}
+proc too_early {offsets target} {
+  dict for {scene_name scene_offsets} $offsets {
+    foreach value [dict values $scene_offsets] {
+      if {$value < -$target} { return 1 }
+    }
+  }
+  return 0
+}
+set offsets [dict create]
+set means [dict create]
+foreach scene $scenes {
+  lassign [port_offsets $clock $scene] mean scene_offsets count
+  dict set offsets [$scene name] $scene_offsets
+  dict set means [$scene name] $mean
+}
+set register_count $count
+set pin_of [dict create]
+foreach pin [register_pins $clock] {
+  dict set pin_of [get_full_name $pin] $pin
+}
+set swapped {}
+if {[llength [late_values $offsets $target]] > 0} {
+  set db [ord::get_db]
+  set ranked {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match $::env(TREE_BUFFER_NAMES)* [$inst getName]]
+        || ![string match $::env(TREE_BUFFER_CELLS)* [$master getName]]} continue
+    if {![regsub {_(L|R)$} [$master getName] _$::env(PORT_SKEW_FAST_VT) twin_name]} continue
+    set twin [$db findMaster $twin_name]
+    if {$twin eq "NULL" || [get_property [lindex [get_lib_cells */$twin_name] 0] dont_use]} continue
+    set sinks [dict create]
+    foreach sink [sinks_below $inst] {
+      dict set sinks $sink 1
+    }
+    set covered 0
+    foreach sink [dict keys $sinks] {
+      if {[late_in_any $offsets $sink $target]} { incr covered }
+    }
+    if {$covered == 0} continue
+    lappend ranked [list [expr {double($covered) / [dict size $sinks]}] $covered $inst $twin $sinks]
+  }
+  set ranked [lsort -real -decreasing -index 0 [lsort -integer -decreasing -index 1 $ranked]]
+  foreach entry $ranked {
+    lassign $entry share covered inst twin sinks
+    if {[llength [late_values $offsets $target]] == 0} break
+    set name [$inst getName]
+    set old [$inst getMaster]
+    set before [dict create]
+    foreach scene $scenes {
+      dict set before [$scene name] [arrival [get_pins $name/Y] $clock $scene]
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[$twin getName]] 0]
+    set trial [dict create]
+    set trial_means [dict create]
+    foreach scene $scenes {
+      set scene_name [$scene name]
+      set advance [expr {[dict get $before $scene_name] - [arrival [get_pins $name/Y] $clock $scene]}]
+      set shift [expr {$advance * [dict size $sinks] / double($register_count)}]
+      set mean [expr {[dict get $means $scene_name] - $shift}]
+      dict set trial_means $scene_name $mean
+      set scene_offsets [dict create]
+      dict for {sink value} [dict get $offsets $scene_name] {
+        if {[dict exists $sinks $sink]} {
+          dict set scene_offsets $sink [expr {[arrival [dict get $pin_of $sink] $clock $scene] - $mean}]
+        } else {
+          dict set scene_offsets $sink [expr {$value + $shift}]
+        }
+      }
+      dict set trial $scene_name $scene_offsets
+    }
+    set late_before [late_values $offsets $target]
+    set late_after [late_values $trial $target]
+    if {[too_early $trial $target] || [excess $late_after $target] >= [excess $late_before $target]} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[$old getName]] 0]
+      continue
+    }
+    set offsets $trial
+    set means $trial_means
+    lappend swapped $name
+    puts [format "port_skew: %s to %s, %d of %d registers below, %d port register offsets late before and %d after" \
+      $name [$twin getName] $covered [dict size $sinks] [llength $late_before] [llength $late_after]]
+  }
+}
+
 set beyond 0
 foreach scene $scenes {
   lassign [port_offsets $clock $scene] mean scene_offsets count
@@ -270,6 +380,7 @@ foreach scene $scenes {
   }
 }
 puts "port_skew: [llength $removed] tree buffers taken out: $removed"
+puts "port_skew: [llength $swapped] tree buffers on the fast Vt: $swapped"
 # A port register still beyond the sign-off bound fails the stage here, not
 # an hour later in sign-off's clock check (run r38).
 if {$beyond > 0} {
