@@ -52,3 +52,4 @@ r38,cpr_partition,"a31fed3, make signoff from a clean clone; whole sign-off SIGN
 r38,cpr_top,"a31fed3, make signoff from a clean clone; whole sign-off SIGNOFF FAIL on clocks (port registers up to 34.83, 34.97 and 35.48 ps from the mean at SS, TT and FF against 34.48 ps; the port register ECO took no buffer out) and OPEN on the outline goal; flat timing passes","final (routed after the port register, electrical and hold ECOs)",7.19,0,4.99 (FF),"567 gcell edges over the adjusted capacity by 589 tracks, none short",0,128749 (partitions included),"100995 (standard cells with taps; fill and decap left out)",r38_whole_run_a31fed3.rst
 r39,cpr_partition,"18d9d72, release run of 1.4: make signoff and the views from a clean clone; whole sign-off SIGNOFF PASS, 28 checks (the figures of r38)",final (routed after the hold ECO),2.09,0,3.94 (FF),"196 gcell edges over the adjusted capacity by 229 tracks, none short",0,9131,"53028 (standard cells with taps; fill and decap left out)",r39_release.rst
 r39,cpr_top,"18d9d72, release run of 1.4; the port register ECO takes out two tree buffers; whole sign-off SIGNOFF OPEN on the outline goal alone (port registers within 26.6 ps of the mean); flat timing passes","final (routed after the port register, electrical and hold ECOs)",7.19,0,4.99 (FF),"567 gcell edges over the adjusted capacity by 589 tracks, none short",0,128748 (partitions included),"100993 (standard cells with taps; fill and decap left out)",r39_release.rst
+r40,cpr_top,"trial from a worktree of 61b5e3d: middle channel of 28 rows (the frozen outline, 613.44 x 306.72 um) on the CI build's routed partition; the port register ECO first failed (325 offsets beyond 34.48 ps, no buffer near enough), then passed with 27 tree buffers on SLVT; no sign-off run","final (routed after the port register, electrical and hold ECOs)",15.68,0,8.25 (FF),"584 gcell edges over the adjusted capacity by 596 tracks, none short",0,128726 (partitions included),93612 (logic cells),r40_frozen_outline_trial.rst
