@@ -32,20 +32,18 @@ height, is a keep-out for the chip's process monitor.
      - Size (um)
    * - die
      - 0, 0
-     - 613.98, 306.99
-     - 613.98 x 306.99
+     - 613.44, 306.72
+     - 613.44 x 306.72
    * - core
      - 1.08, 1.08
-     - 612.90, 305.91
-     - 611.82 x 304.83
+     - 612.36, 305.64
+     - 611.28 x 304.56
    * - keep-out
-     - 460.485, 204.66
-     - 613.98, 306.99
-     - 153.495 x 102.33
+     - 460.08, 204.48
+     - 613.44, 306.72
+     - 153.36 x 102.24
 
-The die grew by one channel row after the RTL freeze, when the neighbor
-exchange gained its weight bits, and now misses the outline goal of the freeze
-(see Sign-off status).
+This is the outline of the RTL freeze.
 
 Pins
 ----
@@ -516,14 +514,14 @@ Sign-off status.
 Sign-off status
 ---------------
 
-The partition is signed off and the top is not. The figures below come from
-the release run r39: ``make signoff`` from a clean checkout of commit
-18d9d72, with a whole run of the sign-off command at each level, the
-project's own checks, and the hand-off views with their read-back. The
-partition's run ended SIGNOFF PASS. The top's ended SIGNOFF OPEN, with every
-check passing but the outline goal of the RTL freeze.
+Both levels are signed off. The figures below come from the release run
+r41: ``make signoff`` from a clean checkout of commit 80fcfc5, with a whole
+run of the sign-off command at each level, the project's own checks, and
+the hand-off views with their read-back, and the top's sign-off run again
+once the outline goal's row had left ``signoff/pending``. Both runs ended
+SIGNOFF PASS.
 
-.. list-table:: Figures of run r39
+.. list-table:: Figures of run r41
    :header-rows: 1
 
    * - Figure
@@ -532,39 +530,39 @@ check passing but the outline goal of the RTL freeze.
      - Limit
    * - sign-off verdict
      - SIGNOFF PASS, 28 checks passed
-     - SIGNOFF OPEN, 28 checks passed, outline goal open
+     - SIGNOFF PASS, 28 checks passed
      - SIGNOFF PASS
    * - setup slack, SS
      - +2.0 ps
-     - +7.5 ps
+     - +15.6 ps
      - 0
    * - hold slack, FF
      - +3.9 ps
-     - +5.0 ps
+     - +8.3 ps
      - 0
    * - mean arrival of ``clk_core`` at the registers, SS, TT, FF
      -
-     - 472.2, 364.8, 304.1 ps
+     - 473.7, 365.1, 303.7 ps
      -
    * - mean arrival of ``clk_fabric`` at the registers, SS, TT, FF
      -
-     - 160.9, 122.8, 101.5 ps
+     - 163.6, 124.5, 102.6 ps
      -
    * - port registers from the mean arrival, ``clk_core``, SS, TT, FF
      -
-     - 20.4, 24.1, 26.6 ps
+     - 13.6, 16.5, 29.0 ps
      - 34.5 ps
    * - port registers from the mean arrival, ``clk_fabric``, SS, TT, FF
      -
-     - 1.0, 4.2, 6.0 ps
+     - 2.6, 5.0, 6.3 ps
      - 125 ps
    * - power at TT on the workload (estimate)
      - 48.9 mW, of which the SRAM 9.46 mW
-     - 474.8 mW, of which the eight partitions 390.9 mW
+     - 475.2 mW, of which the eight partitions 390.9 mW
      -
    * - current of each rail, power over 0.70 V (estimate)
      - 69.8 mA
-     - 678 mA, 9.4 mA a bump on average
+     - 679 mA, 9.4 mA a bump on average
      -
    * - static drop of ``VDD`` (estimate)
      - 0.25% (1.76 mV)
@@ -572,7 +570,7 @@ check passing but the outline goal of the RTL freeze.
      - 1% and 2%
    * - static drop of ``VSS`` (estimate)
      - 0.26% (1.84 mV)
-     - 1.67% (11.70 mV)
+     - 1.67% (11.72 mV)
      - 1% and 2%
    * - static drop of both levels added (estimate)
      -
@@ -597,12 +595,12 @@ check passing but the outline goal of the RTL freeze.
    * - flat timing of the top with its partitions, worst setup at SS and hold
        at FF (paths through the SRAM are estimates)
      -
-     - +7.49 ps; +4.70 ps in both modes
+     - +3.29 ps; +8.28 ps in both modes
      - 0
    * - hand-off views read back: LEF, GDS; port arcs within 2 ps of flat
        timing
      -
-     - pass; every port arc within 0.92 ps at SS and FF
+     - pass; every port arc within 1.09 ps at SS and FF
      - 2 ps
 
 The last four rows are checks of the project (scripts' manual, section
@@ -615,19 +613,16 @@ are below.
    * - Row
      - Figure
      - Bearing on the hand-off
-   * - ``cpr_top:goals:die_area_um2``
-     - die 188,486 um2 against the goal of 188,155 um2
-     - Keeps the top open. The weight bits of the neighbor exchange add a row
-       to the middle channel.
    * - ``rc_correlation``
-     - the partition's M5 reads 6.4% low, the top's M2 5.9% low and M4 6.9%
-       high, and 7 partition and 13 top endpoints lie beyond 20 ps
+     - the partition's M5 reads 6.4% low, the top's M4 10.1% and M5 18.9%
+       high and M7 6.3% low, and 7 partition and 14 top endpoints lie beyond
+       20 ps
      - A target of the flow. Sign-off extracts its own parasitics, so its
        figures do not rest on the fit.
    * - ``stage_margins``
-     - on r39 the partition's tree stage lost 30 ps of setup on register
-       data against a margin of 23 ps; no endpoint that meets its margin
-       fails
+     - on r39 and r41 the partition's tree stage lost 30 ps of setup on
+       register data against a margin of 23 ps, and on r41 the top's global
+       route stage 7 ps against 6 ps; no endpoint that meets its margin fails
      - A target of the flow.
    * - ``model_tracking``
      - in the sparse-pilot fast-drift case, 0.0504 to 0.0527 rad RMS against

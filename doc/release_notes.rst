@@ -1,6 +1,99 @@
 frogbit-cpr release notes
 =========================
 
+Release 1.5
+-----------
+
+Release 1.5 is the tag ``v1.5``. Its figures come from run r41, a ``make
+-j3 signoff SIGNOFF_FLAGS=--record`` followed by ``make views`` and ``make
+views-check``, from a clean clone of commit 80fcfc5 with an empty
+``build/``, and a second sign-off run of the top (``make signoff-top-run``)
+once commit bdfe484 had taken the outline goal's row out of
+``signoff/pending``. The commits between 80fcfc5 and the tag change records,
+documents and ``signoff/pending``, and no input of the flow, the checks or
+the sign-off configuration.
+
+What changed from 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL and the partition's flow are those of 1.4, and the partition's
+layout and figures are unchanged. The top's flow changed in two ways (commit
+80fcfc5, trial r40):
+
+- The middle channel's sum of halos, register rows and the neighbor links'
+  band, 28.2 rows, goes to the nearest row instead of up. The channel is 28
+  rows (7.56 um) and the die 613.44 x 306.72 um, the outline of the RTL
+  freeze, where 1.0 to 1.4 had 29 rows and 188,486 um2. The links take the
+  missing M4 and M6 tracks over the halos.
+- The port register ECO also puts tree buffers above late port registers on
+  their SLVT twin, which needs no new routing, where taking buffers out is
+  not enough. The new floorplan's tree had no buffer near enough to take
+  out, and 27 swaps brought the output stage's registers from up to
+  41.68 ps to within 29.05 ps of the mean clock arrival.
+
+The interface manual, the specification, the integration notes and the
+design review now state the clocks' range: in ``func`` neither clock runs
+above its rated frequency, and ``clk_core`` runs at least 1.25 times as
+fast as ``clk_fabric``. Outside that range a fabric reset just after a
+commit can leave the core on the defaults, and the counters can be copied
+less often than every 16 fabric cycles. They also state when ``BUSY``
+rises, when the counters count, when a commit loads, which input cycles
+after a core reset are ignored, and from which edge a core reset zeroes the
+outputs.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+Run r41 made a whole run of the sign-off command at each level:
+
+- ``cpr_partition``: **SIGNOFF PASS**, 28 checks passed, the lock check
+  among them. Setup +2.05 ps at SS, hold +3.87 ps at FF, static drop 0.26%
+  against its 1%, 48.86 mW at TT on the workload (estimate).
+- ``cpr_top``: **SIGNOFF PASS**, 29 checks passed, the lock check and the
+  goal ``die_area_um2`` among them (188,154 um2 against at most 188,155).
+  Setup +15.58 ps at SS, hold +8.28 ps at FF, static drop 1.32% on ``VDD``
+  and 1.67% on ``VSS`` against 2%, port registers within 29.0 ps of the
+  mean clock arrival against 34.5 ps, 475.2 mW at TT (estimate). The first
+  sign-off run of the top failed its goals check alone, because
+  ``signoff/pending`` still listed the outline goal, which then passed; the
+  second run, after commit bdfe484 took the row out, passed.
+
+Both levels are signed off.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is not empty, so the release bars (``signoff run
+--release``) were not run. Its rows are those of 1.4 less the outline goal,
+with r41's figures:
+
+- ``model_tracking``: unchanged.
+- ``rc_correlation``: eight attempts. The partition's figures are r39's. At
+  the top, M4, M5 and M7 miss by 10.11%, 18.89% and 6.27%, and 14 endpoints
+  lie beyond 20 ps. Five of them are output stage registers whose clock the
+  port register ECO moved after global routing.
+- ``stage_margins``: no endpoint that meets its margin fails sign-off at
+  either level on r41. The partition's tree stage lost 30 ps of setup
+  against its margin of 23 ps, as on r39, and the top's global route stage
+  7 ps against 6 ps.
+
+The other limitations of 1.4 and before still hold. CI (``.ci/run``) passed
+alone on the machine on a clean clone of bdfe484, the code of 80fcfc5, in
+926 s, within the requirements' aim of 30 minutes.
+
+Rebuilding 1.5
+~~~~~~~~~~~~~~
+
+As for 1.0 below, from a clean checkout of the tag ``v1.5``. Run r41's
+``make signoff`` took 113 minutes in all, of which 64 the top's
+sign-off run at 8 cores (its DRC 3,835 s). The sign-off command's lock
+check compares ``signoff/`` with the specification's lock placed beside
+the checkout.
+
+The tags name these commits: ``v1.0`` 716a1a3, ``v1.1`` e67e158, ``v1.2``
+35ce5d6, ``v1.3`` e606852, ``v1.4`` 7434270. ``v1.5`` is on the commit that
+adds these notes, which the README names.
+
 Release 1.4
 -----------
 
@@ -85,9 +178,6 @@ runs, and the top's sign-off run 116 minutes at 8 cores. The sign-off
 command's lock check compares ``signoff/`` with the specification's lock
 placed beside the checkout; without it the check is not applicable, as in
 the partition's run of r38.
-
-The tags name these commits: ``v1.0`` 716a1a3, ``v1.1`` e67e158, ``v1.2``
-35ce5d6, ``v1.3`` e606852, ``v1.4`` 7434270.
 
 Release 1.3
 -----------

@@ -680,18 +680,20 @@ to the logic, with room in front of them for five hold buffers an input.
 
 The die follows from the partitions. Its height is two partitions, the
 channel between the rows and the core margins:
-``H = 2 x 148.5 + 7.83 + 2 x 1.08 = 306.99`` um, and ``W = 2H = 613.98`` um, an
-area of 188,486 um2. The keep-out in the north-east corner is
-``W/4 x H/3 = 153.495 x 102.33`` um, with placement and routing blockages on M1
-to M7. The channel between the rows is 7.83 um, a whole number of 0.27 um
-rows: a 1 um halo on each side, seven rows of channel registers (1,350
-registers of the top, 492 um2 at 70% density along 387 um) and the neighbor
-links. The links 1-2 and 3-0 of both polarizations cross it, 272 wires, and
-the links 0-1 and 2-3 of each polarization turn in it, 68 wires on each side
-on M4 and M6, which take 3.73 um. With the residuals alone (64 wires a side,
-3.51 um) the channel was 7.56 um and the die 613.44 x 306.72 um (188,155
-um2), the outline at the RTL freeze; the weight bits of the exchange add one
-row to the channel.
+``H = 2 x 148.5 + 7.56 + 2 x 1.08 = 306.72`` um, and ``W = 2H = 613.44`` um, an
+area of 188,155 um2, the outline at the RTL freeze. The keep-out in the
+north-east corner is ``W/4 x H/3 = 153.36 x 102.24`` um, with placement and
+routing blockages on M1 to M7. The channel between the rows holds a 1 um halo
+on each side, seven rows of channel registers (1,350 registers of the top,
+492 um2 at 70% density along 387 um) and the neighbor links. The links 1-2
+and 3-0 of both polarizations cross it, 272 wires, and the links 0-1 and 2-3
+of each polarization turn in it, 68 wires on each side on M4 and M6, which
+take 3.73 um. These sum to 7.62 um, 28.2 rows of 0.27 um, and the channel is
+the nearest whole number of rows, 28 rows or 7.56 um. The links take the
+missing 0.06 um of M4 and M6 tracks over the halos, where no cell stands and
+the partitions' pins are on M5. The 29 rows of rounding up were routed in
+runs r14 to r39; 28 rows (trial r40, release run r41) routed with no
+violation and a global-route overflow within 1% of that of 29 rows.
 The channels between the columns are 2 um, halos only, since no cell and no
 wire below M6 runs along them. Both are within the 12 um that the
 requirements allow. The west strip, 68 um wide, holds the input stage, the

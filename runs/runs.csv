@@ -53,3 +53,5 @@ r38,cpr_top,"a31fed3, make signoff from a clean clone; whole sign-off SIGNOFF FA
 r39,cpr_partition,"18d9d72, release run of 1.4: make signoff and the views from a clean clone; whole sign-off SIGNOFF PASS, 28 checks (the figures of r38)",final (routed after the hold ECO),2.09,0,3.94 (FF),"196 gcell edges over the adjusted capacity by 229 tracks, none short",0,9131,"53028 (standard cells with taps; fill and decap left out)",r39_release.rst
 r39,cpr_top,"18d9d72, release run of 1.4; the port register ECO takes out two tree buffers; whole sign-off SIGNOFF OPEN on the outline goal alone (port registers within 26.6 ps of the mean); flat timing passes","final (routed after the port register, electrical and hold ECOs)",7.19,0,4.99 (FF),"567 gcell edges over the adjusted capacity by 589 tracks, none short",0,128748 (partitions included),"100993 (standard cells with taps; fill and decap left out)",r39_release.rst
 r40,cpr_top,"trial from a worktree of 61b5e3d: middle channel of 28 rows (the frozen outline, 613.44 x 306.72 um) on the CI build's routed partition; the port register ECO first failed (325 offsets beyond 34.48 ps, no buffer near enough), then passed with 27 tree buffers on SLVT; no sign-off run","final (routed after the port register, electrical and hold ECOs)",15.68,0,8.25 (FF),"584 gcell edges over the adjusted capacity by 596 tracks, none short",0,128726 (partitions included),93612 (logic cells),r40_frozen_outline_trial.rst
+r41,cpr_partition,"80fcfc5, release run of 1.5: make signoff and the views from a clean clone; whole sign-off SIGNOFF PASS, 28 checks (the partition of r39, same figures)",final (routed after the hold ECO),2.09,0,3.94 (FF),"196 gcell edges over the adjusted capacity by 229 tracks, none short",0,9131,"53028 (standard cells with taps; fill and decap left out)",r41_release.rst
+r41,cpr_top,"80fcfc5, release run of 1.5: 28-row channel, the outline of the RTL freeze (188,154 um2); the port register ECO puts 27 tree buffers on SLVT; first sign-off run FAIL on goals alone (the outline goal's pending row named no failure), second run after bdfe484 SIGNOFF PASS, 29 checks; flat timing passes","final (routed after the port register, electrical and hold ECOs)",15.68,0,8.25 (FF),"584 gcell edges over the adjusted capacity by 596 tracks, none short",0,128726 (partitions included),"100971 (standard cells with taps; fill and decap left out)",r41_release.rst
