@@ -91,8 +91,7 @@ check compares ``signoff/`` with the specification's lock placed beside
 the checkout.
 
 The tags name these commits: ``v1.0`` 716a1a3, ``v1.1`` e67e158, ``v1.2``
-35ce5d6, ``v1.3`` e606852, ``v1.4`` 7434270. ``v1.5`` is on the commit that
-adds these notes, which the README names.
+35ce5d6, ``v1.3`` e606852, ``v1.4`` 7434270, ``v1.5`` b7bc6ba.
 
 Release 1.4
 -----------
