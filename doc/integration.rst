@@ -154,7 +154,7 @@ Every budget counts from the mean clock arrival at the macro's registers,
 against the clock named. An input delay is the time that the chip may take
 after the launching clock edge to bring the data to the pin. An output delay is
 the time that the chip needs after the pin before the capturing edge. The macro
-was signed off with a ``BUFx2_ASAP7_75t_R`` driving each input and a load of 5
+is timed at sign-off with a ``BUFx2_ASAP7_75t_R`` driving each input and a load of 5
 fF on each output.
 
 .. list-table::
@@ -514,12 +514,15 @@ Sign-off status.
 Sign-off status
 ---------------
 
-Both levels are signed off. The figures below come from the release run
-r41: ``make signoff`` from a clean checkout of commit 80fcfc5, with a whole
-run of the sign-off command at each level, the project's own checks, and
-the hand-off views with their read-back, and the top's sign-off run again
-once the outline goal's row had left ``signoff/pending``. Both runs ended
-SIGNOFF PASS.
+The design is not signed off, because the project's own checks of the RC
+correlation at both levels and of the reference model's tracking fail, and
+the stage margins are listed (``signoff/pending``, and the table of open
+items below). Each level passes the sign-off command: SIGNOFF PASS at the
+partition and at the top. The figures below come from the release run r41:
+``make signoff`` from a clean checkout of commit 80fcfc5, with a whole run
+of the sign-off command at each level, the project's own checks, and the
+hand-off views with their read-back, and the top's sign-off run again once
+the outline goal's row had left ``signoff/pending``.
 
 .. list-table:: Figures of run r41
    :header-rows: 1
@@ -530,7 +533,7 @@ SIGNOFF PASS.
      - Limit
    * - sign-off verdict
      - SIGNOFF PASS, 28 checks passed
-     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS
    * - setup slack, SS
      - +2.0 ps

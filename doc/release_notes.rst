@@ -58,7 +58,10 @@ Run r41 made a whole run of the sign-off command at each level:
   ``signoff/pending`` still listed the outline goal, which then passed; the
   second run, after commit bdfe484 took the row out, passed.
 
-Both levels are signed off.
+The design is not signed off, because the project's own checks of the RC
+correlation at both levels and of the reference model's tracking fail, and
+the stage margins are listed (``signoff/pending``, and Known limitations
+below).
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -143,7 +146,7 @@ Run r39 made a whole run of the sign-off command at each level:
   one open check is, as in every release, the goal ``die_area_um2``:
   188,486 um2 against 188,155 um2.
 
-The partition is signed off and the top is not.
+The partition passed sign-off and the top did not.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -219,7 +222,7 @@ figures of 1.2:
   against 34.5 ps, 476.9 mW at TT (estimate). The one open check is the
   goal ``die_area_um2``: 188,486 um2 against 188,155 um2.
 
-The partition is signed off and the top is not.
+The partition passed sign-off and the top did not.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -279,7 +282,7 @@ Run r29 made a whole run of the sign-off command at each level:
   against 34.5 ps, 476.9 mW at TT (estimate). The one open check is, as in
   1.0 and 1.1, the goal ``die_area_um2``: 188,486 um2 against 188,155 um2.
 
-The partition is signed off and the top is not.
+The partition passed sign-off and the top did not.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -348,7 +351,7 @@ Run r27 made a whole run of the sign-off command at each level:
   against 34.5 ps, 476.8 mW at TT (estimate). The one open check is, as in
   1.0, the goal ``die_area_um2``: 188,486 um2 against 188,155 um2.
 
-The partition is signed off and the top is not.
+The partition passed sign-off and the top did not.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -438,8 +441,8 @@ Run r25 made a whole run of the sign-off command at each level:
   clock arrival against 34.5 ps, 476.7 mW at TT (estimate). The one open
   check is the goal ``die_area_um2``: 188,486 um2 against 188,155 um2.
 
-So the partition is signed off and the top, and with it the block as the
-chip integrates it, is not. The integration notes (section "Sign-off
+So the partition passed sign-off and the top, and with it the block as the
+chip integrates it, did not. The integration notes (section "Sign-off
 status") give the figures in full, and the README the targets.
 
 Known limitations
